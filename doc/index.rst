@@ -1,0 +1,15 @@
+=======================
+Iskar-CJT reconstructor
+=======================
+
+``cjt_reconstructor`` turns a UE's multi-TRP Type II CSI report into one concatenated, jointly normalized precoder for
+up to four TRPs of 32 ports, two layers and 19 subbands. It is hardened flat on ASAP7 at 1.0 GHz, and the SoC carries
+two instances, one for each cell group.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review

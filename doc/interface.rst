@@ -1,0 +1,509 @@
+=====================
+Interface description
+=====================
+
+The block has two clock domains. The core domain on ``clk`` contains the report input, the precoder output and all
+processing. The APB domain on ``apb_pclk`` contains the registers. Each domain has a separate reset. A port is sampled
+and driven at the rising edge of the clock given in its table. This document gives what you can see at the ports and
+registers. The formats and the arithmetic behind the data are given in the Specification.
+
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``apb_pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+
+Report input
+------------
+
+The report input is on ``clk`` and is driven by the UCI decoder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``report_valid``
+     - in
+     - 1
+     - A word is presented
+   * - ``report_ready``
+     - out
+     - 1
+     - The block can take the word
+   * - ``report_data``
+     - in
+     - 64
+     - Report word, packed as in the Specification, section Report format
+   * - ``report_first``
+     - in
+     - 1
+     - First word of a report
+   * - ``report_last``
+     - in
+     - 1
+     - Last word of a report
+
+Precoder output
+---------------
+
+The precoder output is on ``clk`` and drives the weight loader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``precoder_valid``
+     - out
+     - 1
+     - A beat is presented
+   * - ``precoder_ready``
+     - in
+     - 1
+     - The weight loader can take the beat
+   * - ``precoder_data``
+     - out
+     - 64
+     - Two ports and their position, packed as in the Specification, section Output beats
+   * - ``precoder_last``
+     - out
+     - 1
+     - Last beat of a report
+
+APB
+---
+
+The APB4 slave is on ``apb_pclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``apb_psel``
+     - in
+     - 1
+     - Select
+   * - ``apb_penable``
+     - in
+     - 1
+     - Access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - Write when 1, read when 0
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address within the block's 4 KB window
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - Byte strobes of a write
+   * - ``apb_pprot``
+     - in
+     - 3
+     - Ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - Access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - Access refused
+   * - ``apb_irq``
+     - out
+     - 1
+     - Interrupt, active high level, registered
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_enable``
+     - in
+     - 1
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_mode``
+     - in
+     - 1
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - Chains 0 to 6 on ``clk``, chain 7 on ``apb_pclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - Chain outputs, in the same order
+
+The scan ports have no function in ``func``. The modes and chains are described in the Specification, section
+Modes.
+
+
+Streams
+=======
+
+Both streams follow the usual valid and ready rules:
+
+- A word moves at a rising edge of ``clk`` at which valid and ready are both 1.
+- A source that has raised valid keeps it, and keeps its data, first and last unchanged, until the word moves.
+- Ready can rise and fall freely and can depend on valid.
+
+The block is the source of the precoder stream and obeys these rules there, except at a core reset (see `Core reset
+alone`_).
+
+Report stream
+-------------
+
+A report starts with a word that has ``report_first`` = 1 and ends with a word that has ``report_last`` = 1. Reports
+can follow one another with or without idle cycles.
+
+A new report can start when three conditions hold: the core's configuration word has the enable set, a word has
+arrived since the last core reset, and a report queue is free. Inside a report, the queue of that report counts as
+free. While a new report cannot start, ``report_ready`` is 0 for a presented word with ``report_first`` = 1, and the
+word waits until a report can start.
+
+A word without ``report_first`` is always accepted, though ``report_ready`` can be 0 for a cycle after the word is
+presented. Inside a report it is stored. Outside a report it is discarded and sets STATUS.discarded. The rules for
+malformed reports, including a ``report_first`` inside a report and a report without ``report_last``, are given in the
+Specification, section Malformed reports.
+
+Precoder stream
+---------------
+
+The block sends the beats of each well-formed report in the order given in the Specification, section Output beats,
+and sets ``precoder_last`` on the final beat. Reports are sent in the order in which their first words were
+accepted. A malformed report sends no beat. A layer whose power is zero is sent as beats whose I and Q fields are 0,
+with their position fields as usual. The first beat of a report is sent only after the whole report has been received
+and checked.
+
+
+Registers
+=========
+
+The registers are 32 bits wide, at word addresses, little endian.
+
+======  ==============  ============  ==============
+Offset  Name            Access        Reset value
+======  ==============  ============  ==============
+0x000   ID              RO            0x434A5410
+0x004   CTRL            RW            0x00000000
+0x008   CONFIG          RW            0x00131303
+0x00C   STATUS          RO, W1C       0x00000000
+0x010   IRQ_ENABLE      RW            0x00000000
+0x014   REPORTS         RO            0x00000000
+0x018   MALFORMED       RO            0x00000000
+======  ==============  ============  ==============
+
+The reset value of ID is given for ``NUM_LANES`` = 16.
+
+An access completes with ``apb_pready`` = 1 in its access phase, without wait states, except while the APB domain is
+in reset. ``apb_pstrb`` selects the bytes written on the RW registers and on the W1C bits of STATUS. Reserved bits
+read 0, and writes to them are ignored. Reads have no side effects.
+
+An access to an unmapped or misaligned address (``apb_paddr[1:0]`` other than 0) and a write to ID, REPORTS or
+MALFORMED end with ``apb_pslverr`` = 1. Such an access has no effect, and a read returns 0.
+
+ID (0x000)
+----------
+
+======  ============  ======  =============  ===========================================
+Bits    Field         Access  Reset          Description
+======  ============  ======  =============  ===========================================
+31:8    ``code``      RO      0x434A54       "CJT" in ASCII
+7:0     ``lanes``     RO      ``NUM_LANES``  Number of term lanes built (12 to 16)
+======  ============  ======  =============  ===========================================
+
+CTRL (0x004)
+------------
+
+======  ============  ======  =====  ==================================================
+Bits    Field         Access  Reset  Description
+======  ============  ======  =====  ==================================================
+31:1    reserved      RO      0
+0       ``enable``    RW      0      New reports are accepted when 1
+======  ============  ======  =====  ==================================================
+
+CONFIG (0x008)
+--------------
+
+======  ==================  ======  =====  ================================================
+Bits    Field               Access  Reset  Description
+======  ==================  ======  =====  ================================================
+31:22   reserved            RO      0
+21:16   ``n3``              RW      19     N3, the number of frequency-basis positions
+15:13   reserved            RO      0
+12:8    ``num_subbands``    RW      19     Number of subbands S
+7:2     reserved            RO      0
+1:0     ``num_trp_m1``      RW      3      Number of TRPs T, less one
+======  ==================  ======  =====  ================================================
+
+The legal values are 1 to 19 for ``num_subbands`` and 1 to 38 for ``n3``. Other values are stored as written, and
+each report accepted while they are in force is dropped as malformed.
+
+STATUS (0x00C)
+--------------
+
+======  ================  ======  =====  =========================================================================
+Bits    Field             Access  Reset  Description
+======  ================  ======  =====  =========================================================================
+31:4    reserved          RO      0
+3       ``discarded``     W1C     0      A word outside a report was discarded
+2       ``malformed``     W1C     0      A malformed report was dropped
+1       ``zero_power``    W1C     0      A layer of a subband had zero power and was sent as zeros
+0       ``busy``          RO      0      A report is being received, is queued or is being sent
+======  ================  ======  =====  =========================================================================
+
+Writing 1 to a W1C bit clears it, and writing 0 leaves it. ``busy`` is 1 from the acceptance of a report's first
+word until its last beat is accepted or it is dropped, and it is synchronized from the core domain, so it follows the
+core by up to about 3 ``apb_pclk`` cycles.
+
+IRQ_ENABLE (0x010)
+------------------
+
+======  ================  ======  =====  ===================================
+Bits    Field             Access  Reset  Description
+======  ================  ======  =====  ===================================
+31:4    reserved          RO      0
+3       ``discarded``     RW      0      Interrupt on STATUS.discarded
+2       ``malformed``     RW      0      Interrupt on STATUS.malformed
+1       ``zero_power``    RW      0      Interrupt on STATUS.zero_power
+0       reserved          RO      0
+======  ================  ======  =====  ===================================
+
+``apb_irq`` is the OR over bits 3 to 1 of STATUS AND IRQ_ENABLE, registered, so it follows a change of either register
+by one ``apb_pclk`` cycle.
+
+REPORTS (0x014)
+---------------
+
+======  ============  ======  =====  ==============================================================
+Bits    Field         Access  Reset  Description
+======  ============  ======  =====  ==============================================================
+31:16   reserved      RO      0
+15:0    ``count``     RO      0      Reports completed (last beat accepted), wraps after 65,535
+======  ============  ======  =====  ==============================================================
+
+MALFORMED (0x018)
+-----------------
+
+======  ============  ======  =====  ==============================================================
+Bits    Field         Access  Reset  Description
+======  ============  ======  =====  ==============================================================
+31:16   reserved      RO      0
+15:0    ``count``     RO      0      Malformed reports dropped, wraps after 65,535
+======  ============  ======  =====  ==============================================================
+
+
+Configuration
+=============
+
+The core works on one configuration word of 14 bits: ``enable`` from CTRL, and ``num_trp_m1``, ``num_subbands`` and
+``n3`` from CONFIG. The APB side sends the whole word to the core by a handshake. A transfer starts after the APB
+reset ends, after each write to CTRL or CONFIG, and whenever the core requests a word, which it does from the end of
+a core reset until a word has arrived. A write made while a transfer is in flight is sent by a further transfer once
+the first is complete. A register write never waits for the core.
+
+The core keeps the last word it has received. When the first word of a report is accepted, the core copies that word
+into the report's configuration copy, and the report is handled with that copy to its end. Later writes do not
+affect a report that has started, and two reports in the block can use different copies.
+
+CTRL and CONFIG read back the written values at once, and no register shows whether a word has reached the core. A
+word reaches the core at most 12 ``apb_pclk`` cycles after the write or request that started its transfer (placeholder,
+to be confirmed from the RTL). This is the transfer time used below.
+
+To start the block, write CONFIG first and then set CTRL.enable. Because both travel in one word, the core cannot
+see the new enable together with the old CONFIG when you write them in this order. To change the configuration so
+that a known report is the first to use it, clear CTRL.enable, wait for the transfer time, write CONFIG and set
+CTRL.enable again. The reports accepted after that use the new values.
+
+
+Events and counters
+===================
+
+The core passes four events to the APB domain: a report completed (its last beat accepted), a malformed report
+dropped, a zero-power layer and a discarded word. They are carried so that none is lost in normal operation, at any
+rate up to one of each kind per ``clk`` cycle. An event is seen in STATUS and the counters at most 12 ``apb_pclk``
+cycles after it occurs (placeholder, to be confirmed from the RTL). Within that time a read can return the value from
+before or after the event. For the same reason, STATUS.busy can fall before or after REPORTS counts the last report,
+so you should wait 12 ``apb_pclk`` cycles after busy reads 0 before you compare the counters. The counters and flags
+keep their values through a core reset.
+
+
+Resets
+======
+
+Both reset ports are active low and can be asserted at any time, asynchronously to their clocks. Each clock must run
+while its reset is asserted, because the resets are synchronous inside the block. A two-stage synchronizer passes
+both edges of each reset. The internal reset of a domain therefore begins at the second or third rising edge of its
+clock after the port falls, and ends at the second or third rising edge after the port rises. Until the internal reset
+begins, the domain works normally, and a word, a beat or an APB access can still complete. While it is asserted, the
+domain accepts nothing: ``report_ready`` and ``precoder_valid`` are 0 during the core reset, and ``apb_pready`` is 0
+during the APB reset. In ``scan_mode`` the synchronizers are bypassed and the internal resets follow the ports.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``rst_n``
+     - 8 ``clk`` cycles (8 ns)
+     - The internal reset lasts at least one cycle less than the port, because the port is sampled asynchronously.
+       It needs one edge to open the clock gates and two more edges for the registers behind them, so 7 edges leave
+       a margin of 4
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles (40 ns)
+     - The internal reset lasts at least 3 edges and needs one to clear the registers, which leaves a margin of 2
+
+Both lengths are to be confirmed from the RTL. A reset shorter than its minimum has no defined outcome. Neither reset
+needs to cover the other domain, because the configuration handshake returns to idle after a reset of either side.
+
+Core reset alone
+----------------
+
+- ``report_ready`` and ``precoder_valid`` are 0 during the internal reset.
+- A beat held on the precoder stream (``precoder_valid`` = 1 and ``precoder_ready`` = 0) is withdrawn:
+  ``precoder_valid`` falls with the reset and the beat is lost. This is the only allowed exception to the valid and
+  ready rules.
+- All reports in the core are abandoned, whether they are being received, queued or sent. None of their remaining
+  beats are sent, and a report that was being sent ends without ``precoder_last``.
+- The registers keep their values, and STATUS.busy falls. Events that have not yet reached the APB domain when the
+  internal reset begins are lost, so REPORTS, MALFORMED and the flags can miss the events of the last cycles before
+  the reset.
+- After the internal reset ends, the core requests the configuration word. Until the word has arrived,
+  ``report_ready`` is 0 for a word with ``report_first`` = 1 (see `Report stream`_).
+- Words without ``report_first`` are then discarded, each setting STATUS.discarded, until a word with
+  ``report_first`` arrives and starts a new report. The tail of a report that the reset interrupted is discarded in
+  this way.
+- A report presented in the first cycle after ``rst_n`` rises is accepted once the word has arrived, within the
+  transfer time after the end of the internal reset.
+
+APB reset alone
+---------------
+
+- ``apb_pready`` is 0 during the internal reset. An access that starts in the first cycle after ``apb_presetn`` rises
+  sees wait states until the internal reset ends and then completes normally.
+- Each register returns to its reset value, so the counters and flags are 0, the enable is 0 and ``apb_irq`` falls.
+- After the internal reset ends, the configuration word is sent again with the enable cleared. A report whose first
+  word the core accepts before the new configuration word arrives is received whole and finishes on its copy, as does any report
+  that had already started. After the word has arrived, no new report is accepted until you set the enable. Because
+  the core keeps its last word until then, the order of a report's first word and the APB reset is free within the
+  reset and the transfer time after it.
+- The core is not reset. An event that occurs during the APB reset, or whose transfer is in flight when it begins, is
+  either counted after the reset or lost.
+
+Both resets
+-----------
+
+Both domains clear. The configuration word is sent once both internal resets have ended, in whichever order the two
+are released, and no report is accepted before it arrives.
+
+Reset during a configuration transfer
+-------------------------------------
+
+- A core reset during a transfer discards the word on the core side. The APB side completes the handshake, then sees
+  the core's request and sends the current register values again.
+- An APB reset during a transfer leaves the core with either the whole word of that transfer or its previous word,
+  never a mix of the two. The transfer after the APB reset then brings the reset values, with the enable cleared.
+
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - A report's first word while both queues hold reports
+     - ``report_ready`` stays 0 until a queue is freed, which happens when the last beat of that queue's report is
+       accepted or when the report is dropped as malformed. The word is accepted in a later cycle, and how many
+       cycles later is free.
+   * - A first word while the enable is 0, or before a word has arrived after a core reset
+     - ``report_ready`` stays 0 until the core holds a word with the enable set.
+   * - A register write while the core copies the configuration for a new report
+     - The copy takes the last word that has completed its transfer. A write whose transfer has not completed is seen
+       by later reports, so the order within the transfer time is free.
+   * - Several writes within one transfer time
+     - The core ends with the word sent after the last write. A report can start with a word sent in between, which
+       holds the values of CTRL and CONFIG at the start of its transfer.
+   * - A write of 1 to a W1C bit of STATUS in the cycle in which an event sets that bit
+     - The event wins, and the bit stays 1.
+   * - An APB access in the first cycle after ``apb_presetn`` rises
+     - Wait states until the internal reset ends, then the access completes normally.
+   * - An APB access between the fall of ``apb_presetn`` and the start of the internal reset
+     - The access completes normally, and the reset then clears its effect.
+   * - A word with ``report_first`` inside a report
+     - When a report can start, the word is accepted, the interrupted report is dropped as malformed, and the word
+       starts a new report in the same queue. While the enable is cleared, ``report_ready`` stays 0 for the word, and
+       the interrupted report is dropped when the word is accepted after the enable is set.
+   * - A core reset while a beat is held on the precoder stream
+     - ``precoder_valid`` falls with the reset and the beat is lost (see `Core reset alone`_).
+   * - A core reset while a word is held on the report stream
+     - The word is not taken during the reset. After it, the word starts a report if it has ``report_first``, and is
+       discarded otherwise.
+   * - An event in the last cycles before a core reset
+     - It is lost if it has not reached the APB domain when the internal reset begins.
+   * - A register read while an event updates that register
+     - The read returns the value from before or after the event, and either is allowed.
+   * - The last beat of a report and a waiting first word in the same cycle
+     - As for a first word while both queues hold reports, the word is accepted in a later cycle.
