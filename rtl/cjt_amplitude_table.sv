@@ -1,0 +1,137 @@
+// Amplitude expansion table
+
+module cjt_amplitude_table (
+  input  logic [3:0] reference,
+  input  logic [2:0] differential,
+  output logic [7:0] amplitude
+);
+
+  // Entries 95, 110 and 125 are exact ties at 127.5 and round up to 128.
+  // Reference code 0 gives zero whatever the differential code.
+  always_comb begin
+    case ({reference, differential})
+      7'd8: amplitude = 8'd2;
+      7'd9: amplitude = 8'd3;
+      7'd10: amplitude = 8'd4;
+      7'd11: amplitude = 8'd6;
+      7'd12: amplitude = 8'd8;
+      7'd13: amplitude = 8'd11;
+      7'd14: amplitude = 8'd16;
+      7'd15: amplitude = 8'd23;
+      7'd16: amplitude = 8'd2;
+      7'd17: amplitude = 8'd3;
+      7'd18: amplitude = 8'd5;
+      7'd19: amplitude = 8'd7;
+      7'd20: amplitude = 8'd9;
+      7'd21: amplitude = 8'd13;
+      7'd22: amplitude = 8'd19;
+      7'd23: amplitude = 8'd27;
+      7'd24: amplitude = 8'd3;
+      7'd25: amplitude = 8'd4;
+      7'd26: amplitude = 8'd6;
+      7'd27: amplitude = 8'd8;
+      7'd28: amplitude = 8'd11;
+      7'd29: amplitude = 8'd16;
+      7'd30: amplitude = 8'd23;
+      7'd31: amplitude = 8'd32;
+      7'd32: amplitude = 8'd3;
+      7'd33: amplitude = 8'd5;
+      7'd34: amplitude = 8'd7;
+      7'd35: amplitude = 8'd9;
+      7'd36: amplitude = 8'd13;
+      7'd37: amplitude = 8'd19;
+      7'd38: amplitude = 8'd27;
+      7'd39: amplitude = 8'd38;
+      7'd40: amplitude = 8'd4;
+      7'd41: amplitude = 8'd6;
+      7'd42: amplitude = 8'd8;
+      7'd43: amplitude = 8'd11;
+      7'd44: amplitude = 8'd16;
+      7'd45: amplitude = 8'd23;
+      7'd46: amplitude = 8'd32;
+      7'd47: amplitude = 8'd45;
+      7'd48: amplitude = 8'd5;
+      7'd49: amplitude = 8'd7;
+      7'd50: amplitude = 8'd9;
+      7'd51: amplitude = 8'd13;
+      7'd52: amplitude = 8'd19;
+      7'd53: amplitude = 8'd27;
+      7'd54: amplitude = 8'd38;
+      7'd55: amplitude = 8'd54;
+      7'd56: amplitude = 8'd6;
+      7'd57: amplitude = 8'd8;
+      7'd58: amplitude = 8'd11;
+      7'd59: amplitude = 8'd16;
+      7'd60: amplitude = 8'd23;
+      7'd61: amplitude = 8'd32;
+      7'd62: amplitude = 8'd45;
+      7'd63: amplitude = 8'd64;
+      7'd64: amplitude = 8'd7;
+      7'd65: amplitude = 8'd9;
+      7'd66: amplitude = 8'd13;
+      7'd67: amplitude = 8'd19;
+      7'd68: amplitude = 8'd27;
+      7'd69: amplitude = 8'd38;
+      7'd70: amplitude = 8'd54;
+      7'd71: amplitude = 8'd76;
+      7'd72: amplitude = 8'd8;
+      7'd73: amplitude = 8'd11;
+      7'd74: amplitude = 8'd16;
+      7'd75: amplitude = 8'd23;
+      7'd76: amplitude = 8'd32;
+      7'd77: amplitude = 8'd45;
+      7'd78: amplitude = 8'd64;
+      7'd79: amplitude = 8'd90;
+      7'd80: amplitude = 8'd9;
+      7'd81: amplitude = 8'd13;
+      7'd82: amplitude = 8'd19;
+      7'd83: amplitude = 8'd27;
+      7'd84: amplitude = 8'd38;
+      7'd85: amplitude = 8'd54;
+      7'd86: amplitude = 8'd76;
+      7'd87: amplitude = 8'd107;
+      7'd88: amplitude = 8'd11;
+      7'd89: amplitude = 8'd16;
+      7'd90: amplitude = 8'd23;
+      7'd91: amplitude = 8'd32;
+      7'd92: amplitude = 8'd45;
+      7'd93: amplitude = 8'd64;
+      7'd94: amplitude = 8'd90;
+      7'd95: amplitude = 8'd128;
+      7'd96: amplitude = 8'd13;
+      7'd97: amplitude = 8'd19;
+      7'd98: amplitude = 8'd27;
+      7'd99: amplitude = 8'd38;
+      7'd100: amplitude = 8'd54;
+      7'd101: amplitude = 8'd76;
+      7'd102: amplitude = 8'd107;
+      7'd103: amplitude = 8'd152;
+      7'd104: amplitude = 8'd16;
+      7'd105: amplitude = 8'd23;
+      7'd106: amplitude = 8'd32;
+      7'd107: amplitude = 8'd45;
+      7'd108: amplitude = 8'd64;
+      7'd109: amplitude = 8'd90;
+      7'd110: amplitude = 8'd128;
+      7'd111: amplitude = 8'd180;
+      7'd112: amplitude = 8'd19;
+      7'd113: amplitude = 8'd27;
+      7'd114: amplitude = 8'd38;
+      7'd115: amplitude = 8'd54;
+      7'd116: amplitude = 8'd76;
+      7'd117: amplitude = 8'd107;
+      7'd118: amplitude = 8'd152;
+      7'd119: amplitude = 8'd214;
+      7'd120: amplitude = 8'd23;
+      7'd121: amplitude = 8'd32;
+      7'd122: amplitude = 8'd45;
+      7'd123: amplitude = 8'd64;
+      7'd124: amplitude = 8'd90;
+      7'd125: amplitude = 8'd128;
+      7'd126: amplitude = 8'd180;
+      7'd127: amplitude = 8'd255;
+      default: amplitude = 8'd0;
+    endcase
+  end
+
+endmodule
