@@ -292,9 +292,10 @@ holds b* uses r = 15, and the other polarization uses the reported reference cod
    amp = 0                                                      if r = 0
    amp = round(255 * 2^(-(15 - r) / 4) * 2^(-(7 - c) / 2))      otherwise
 
-rounded half up to 8 bits (no ties occur). The strongest coefficient carries no codes in the report. Its amplitude is
-255 and its phase code is 0. The RTL holds the amplitudes as a 128-entry table indexed by {r, c}, and the model
-computes the same integers once in floating point.
+rounded half up to 8 bits. Where the exponent is a whole power of two the exact value can be a tie, and the entries
+{11, 7}, {13, 6} and {15, 5} are exactly 127.5, so they are 128. The strongest coefficient carries no codes in the
+report. Its amplitude is 255 and its phase code is 0. The RTL holds the amplitudes as a 128-entry table indexed by
+{r, c}, and the model computes the same integers once, taking the exponent in quarters so that the ties stay exact.
 
 Phases
 ------
@@ -387,13 +388,15 @@ Each output value is
 
 ::
 
-   s = 25 - sh / 2
+   s = 24 - sh / 2
    w = sat12((port * Y + 2^(s-1)) >> s)
 
 for I and Q alike, where sat12 clamps to -2048 to 2047. X / 2^18 is the power's mantissa in [0.25, 1), and Y / 2^16
-approximates its reciprocal square root. The shift s = 16 + (20 - sh / 2) - 11 takes out the 16 fraction bits of Y
-and the square root of the power's exponent, and keeps a gain of 2^11. The 12-bit ports of one (subband, layer) then
-have a total power of about 2^22.
+approximates its reciprocal square root. The shift s = 16 + (20 - sh / 2) - 12 takes out the 16 fraction bits of Y
+and the square root of the power's exponent, and keeps a gain of 2^12. The 12-bit ports of one (subband, layer) then
+have a total power of about 2^24. A TRP has four beams, so at most a quarter of a layer's power can fall on one port
+(four beams that add in phase on four of its 16 ports), and such a port reaches 2048 and saturates to 2047. The gain
+is chosen so that this extreme case uses the full 12-bit range.
 
 Widths
 ------

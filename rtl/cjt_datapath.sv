@@ -59,28 +59,28 @@ module cjt_datapath #(
   } port_tag_t;
 
   logic [9:0]      stage_valid;
-  logic [9:0]      stage_final;
-  logic [9:0]      stage_pass;
   port_tag_t       stage_tag [10];
   port_tag_t       port_tag;
 
   logic            swap_pending;
-  logic [3:0]      bc_valid;
-  logic [3:0]      bc_pass;
-  logic [3:0]      bc_swap;
-  logic [3:0][1:0] bc_n1;
-  logic [3:0][1:0] bc_n2;
-  logic [3:0][47:0] bc_phase;
+  logic [3:0]      broadcast_valid;
+  logic [3:0]      broadcast_pass;
+  logic [3:0]      broadcast_swap;
+  logic [3:0][1:0] broadcast_n1;
+  logic [3:0][1:0] broadcast_n2;
+  logic [3:0][47:0] broadcast_phase;
 
   logic [NUM_LANES-1:0][17:0] term_i;
   logic [NUM_LANES-1:0][17:0] term_q;
   logic [NUM_LANES-1:0]       term_i_negative;
   logic [NUM_LANES-1:0]       term_q_negative;
 
+  logic            quadrant_pass;
+  logic            central_pass;
   logic            port_load;
   logic            accumulator_busy;
 
-  // Stages 0 to 9: port valid and position
+  // Carry valid and position (stages 0 to 9)
   always_ff @(posedge clk) begin
     if (core_rst)
       stage_valid <= '0;
@@ -95,49 +95,60 @@ module cjt_datapath #(
       stage_tag[stage] <= stage_tag[stage-1];
   end
 
-  // Carry the pass only where a port can take two
+  // Carry the pass only where a port can take two; only a final pass writes its port
   if (NUM_LANES < 16) begin : two_pass
+    logic [8:0] stage_pass;
+    logic [9:0] stage_final;
+
     always_ff @(posedge clk) begin
-      stage_pass <= {stage_pass[8:0], issue_pass};
+      stage_pass <= {stage_pass[7:0], issue_pass};
       stage_final <= {stage_final[8:0], issue_final};
     end
 
+    assign quadrant_pass = stage_pass[7];
+    assign central_pass = stage_pass[8];
     assign port_load = stage_valid[9] & stage_final[9];
   end else begin : one_pass
-    assign stage_pass = '0;
-    assign stage_final = '1;
+    assign quadrant_pass = 1'b0;
+    assign central_pass = 1'b0;
     assign port_load = stage_valid[9];
   end
 
-  // Stages 0 to 2: table select and broadcast
+  // Select and broadcast the phases (stages 0 to 2)
   cjt_phase_broadcast #(
     .TWO_PASS (NUM_LANES < 16)
   ) broadcast (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .issue_valid  (issue_valid),
-    .issue_trp    (issue_trp),
-    .issue_n1     (issue_n1),
-    .issue_n2     (issue_n2),
-    .issue_pass   (issue_pass),
-    .issue_swap   (issue_swap),
-    .table_rdata0 (table_rdata0),
-    .table_rdata1 (table_rdata1),
-    .table_rdata2 (table_rdata2),
-    .table_rdata3 (table_rdata3),
-    .swap_pending (swap_pending),
-    .bc_valid     (bc_valid),
-    .bc_pass      (bc_pass),
-    .bc_swap      (bc_swap),
-    .bc_n1        (bc_n1),
-    .bc_n2        (bc_n2),
-    .bc_phase     (bc_phase)
+    .clk             (clk),
+    .core_rst        (core_rst),
+    .issue_valid     (issue_valid),
+    .issue_trp       (issue_trp),
+    .issue_n1        (issue_n1),
+    .issue_n2        (issue_n2),
+    .issue_pass      (issue_pass),
+    .issue_swap      (issue_swap),
+    .table_rdata0    (table_rdata0),
+    .table_rdata1    (table_rdata1),
+    .table_rdata2    (table_rdata2),
+    .table_rdata3    (table_rdata3),
+    .swap_pending    (swap_pending),
+    .broadcast_valid (broadcast_valid),
+    .broadcast_pass  (broadcast_pass),
+    .broadcast_swap  (broadcast_swap),
+    .broadcast_n1    (broadcast_n1),
+    .broadcast_n2    (broadcast_n2),
+    .broadcast_phase (broadcast_phase)
   );
 
   // Keep the shadow still from the swap issue until the lanes have copied it
   assign shadow_free = !(issue_valid & issue_swap) & !swap_pending;
 
-  // Stages 3 to 7: term lanes, lane j in quadrant j mod 4
+  // Check that loads wait while the shadow is held
+  always @(posedge clk) begin
+    if (!core_rst)
+      assert (!((load_start || load_valid) && !shadow_free));
+  end
+
+  // Form the terms (stages 3 to 7), lane j in quadrant j mod 4
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : lanes
     cjt_term_lane #(
       .LANE      (lane),
@@ -151,12 +162,12 @@ module cjt_datapath #(
       .load_pair       (load_pair),
       .load_coef0      (load_coef0),
       .load_coef1      (load_coef1),
-      .bc_valid        (bc_valid[lane % 4]),
-      .bc_pass         (bc_pass[lane % 4]),
-      .bc_swap         (bc_swap[lane % 4]),
-      .bc_n1           (bc_n1[lane % 4]),
-      .bc_n2           (bc_n2[lane % 4]),
-      .bc_phase        (bc_phase[lane % 4]),
+      .bc_valid        (broadcast_valid[lane % 4]),
+      .bc_pass         (broadcast_pass[lane % 4]),
+      .bc_swap         (broadcast_swap[lane % 4]),
+      .bc_n1           (broadcast_n1[lane % 4]),
+      .bc_n2           (broadcast_n2[lane % 4]),
+      .bc_phase        (broadcast_phase[lane % 4]),
       .term_i          (term_i[lane]),
       .term_q          (term_q[lane]),
       .term_i_negative (term_i_negative[lane]),
@@ -164,7 +175,7 @@ module cjt_datapath #(
     );
   end
 
-  // Stages 8 to 10: reduction tree
+  // Sum the terms (stages 8 to 10)
   cjt_reduction_tree #(
     .NUM_LANES (NUM_LANES)
   ) tree (
@@ -173,13 +184,14 @@ module cjt_datapath #(
     .term_q          (term_q),
     .term_i_negative (term_i_negative),
     .term_q_negative (term_q_negative),
+    .quadrant_pass   (quadrant_pass),
     .central_load    (stage_valid[8]),
-    .central_pass    (stage_pass[8]),
+    .central_pass    (central_pass),
     .port_i          (port_i),
     .port_q          (port_q)
   );
 
-  // Stage 10: port position for the subband buffer write
+  // Register the position for the buffer write
   always_ff @(posedge clk) begin
     if (core_rst)
       port_valid <= 1'b0;
@@ -195,7 +207,7 @@ module cjt_datapath #(
   assign port_addr = port_tag.addr;
   assign port_subband_last = port_tag.subband_last;
 
-  // Stages 11 to 13: squares and accumulate
+  // Accumulate the power (stages 11 to 13)
   cjt_power_accumulator power_accumulator (
     .clk              (clk),
     .core_rst         (core_rst),

@@ -40,12 +40,12 @@ module cjt_normalizer (
   // Buffer state
   logic [1:0]       buffer_busy;
   logic [1:0]       buffer_full;
-  logic [1:0][1:0]  scale_ready;
-  logic [1:0][4:0]  desc_subband;
-  logic [1:0][1:0]  desc_num_trp_m1;
-  logic [1:0]       desc_layers;
-  logic [1:0]       desc_report_last;
-  logic [1:0]       desc_slot;
+  logic [3:0]       scale_ready;
+  logic [1:0][4:0]  buffer_subband;
+  logic [1:0][1:0]  buffer_num_trp_m1;
+  logic [1:0]       buffer_layers;
+  logic [1:0]       buffer_report_last;
+  logic [1:0]       buffer_slot;
   logic [1:0]       release_buffer;
 
   // Root and scale entries
@@ -151,18 +151,20 @@ module cjt_normalizer (
   logic             skid_last;
   logic             skid_slot;
 
-  // Round half up and saturate to 12 bits
-  function automatic logic [11:0] round_saturate(input logic signed [29:0] value);
-    logic signed [30:0] incremented;
-    logic signed [29:0] rounded;
-    incremented = value + 31'sd1;
-    rounded = 30'(incremented >>> 1);
-    if (rounded > 30'sd2047)
+  // Round half up and saturate to 12 bits; only the low 13 bits of value + 1 reach the output
+  function automatic logic [11:0] round_saturate(input logic [29:0] value);
+    logic        above;
+    logic        below;
+    logic [12:0] incremented;
+    above = !value[29] & ((|value[28:12]) | (&value[11:0]));
+    below = value[29] & !((&value[28:13]) & (value[12] | (&value[11:0])));
+    incremented = value[12:0] + 13'd1;
+    if (above)
       return 12'h7FF;
-    else if (rounded < -30'sd2048)
+    else if (below)
       return 12'h800;
     else
-      return rounded[11:0];
+      return incremented[12:1];
   endfunction
 
   // Track each buffer from its first issue to the release of its last port
@@ -176,9 +178,9 @@ module cjt_normalizer (
           buffer_busy[b] <= 1'b0;
           buffer_full[b] <= 1'b0;
         end else begin
-          if (sb_start && sb_buf == b)
+          if (sb_start && sb_buf == 1'(b))
             buffer_busy[b] <= 1'b1;
-          if (port_valid && port_subband_last && port_buf == b)
+          if (port_valid && port_subband_last && port_buf == 1'(b))
             buffer_full[b] <= 1'b1;
         end
       end
@@ -187,19 +189,19 @@ module cjt_normalizer (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (sb_start && sb_buf == b) begin
-        desc_subband[b] <= sb_subband;
-        desc_num_trp_m1[b] <= sb_num_trp_m1;
-        desc_layers[b] <= sb_layers;
-        desc_report_last[b] <= sb_report_last;
-        desc_slot[b] <= sb_slot;
+      if (sb_start && sb_buf == 1'(b)) begin
+        buffer_subband[b] <= sb_subband;
+        buffer_num_trp_m1[b] <= sb_num_trp_m1;
+        buffer_layers[b] <= sb_layers;
+        buffer_report_last[b] <= sb_report_last;
+        buffer_slot[b] <= sb_slot;
       end
     end
   end
 
   assign buf_free = ~buffer_busy;
 
-  // Root of each layer's power, one at a time
+  // Take each layer's root, one at a time
   assign root_enable = core_rst | power_valid | root_busy | root_done;
 
   cjt_clock_gate root_gate (
@@ -228,7 +230,7 @@ module cjt_normalizer (
     end
   end
 
-  // Scale entries, one for each buffer and layer; zero power leaves a root of 0
+  // Write the scale entry of each buffer and layer; zero power leaves a root of 0
   always_ff @(posedge root_clk) begin
     if (root_done) begin
       scale_root[root_buf][root_layer] <= root_value;
@@ -240,11 +242,11 @@ module cjt_normalizer (
     if (core_rst) begin
       scale_ready <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (release_buffer[b])
-          scale_ready[b] <= 2'b00;
-        else if (root_done && root_buf == b)
-          scale_ready[b][root_layer] <= 1'b1;
+      for (int entry = 0; entry < 4; entry++) begin
+        if (release_buffer[entry / 2])
+          scale_ready[entry] <= 1'b0;
+        else if (root_done && {root_buf, root_layer} == 2'(entry))
+          scale_ready[entry] <= 1'b1;
       end
     end
   end
@@ -258,10 +260,10 @@ module cjt_normalizer (
 
   // Read buffers in the order they were started, one port a cycle
   assign last_port = read_port == 5'd31;
-  assign last_trp = read_trp == desc_num_trp_m1[read_buf];
-  assign last_layer = read_layer == desc_layers[read_buf];
+  assign last_trp = read_trp == buffer_num_trp_m1[read_buf];
+  assign last_layer = read_layer == buffer_layers[read_buf];
   assign read_last = last_port & last_trp & last_layer;
-  assign read_fire = buffer_full[read_buf] & scale_ready[read_buf][read_layer] & advance;
+  assign read_fire = buffer_full[read_buf] & scale_ready[{read_buf, read_layer}] & advance;
   assign read_addr = {read_layer, read_trp, read_port};
 
   always_ff @(posedge clk) begin
@@ -336,29 +338,25 @@ module cjt_normalizer (
     end
   end
 
-  // Fetch: the macro registers the read data
+  // Tag each read; the macro registers its data
   always_ff @(posedge readout_clk) begin
-    if (read_fire) begin
-      fetch_buf <= read_buf;
-      fetch_last <= read_last;
-      fetch_tag <= '{read_layer, read_trp, read_port, read_last & desc_report_last[read_buf],
-                     desc_subband[read_buf], desc_slot[read_buf]};
-    end
+    fetch_buf <= read_buf;
+    fetch_last <= read_last;
+    fetch_tag <= '{read_layer, read_trp, read_port, read_last & buffer_report_last[read_buf],
+                   buffer_subband[read_buf], buffer_slot[read_buf]};
   end
 
-  // Operands: port value and its layer's scale
+  // Take the port value and its layer's scale
   always_ff @(posedge readout_clk) begin
-    if (fetch_valid) begin
-      operand_buf <= fetch_buf;
-      operand_last <= fetch_last;
-      operand_tag <= fetch_tag;
-      {operand_q, operand_i} <= ram_read_data[fetch_buf];
-      operand_root <= scale_root[fetch_buf][fetch_tag.layer];
-      operand_shift <= scale_shift[fetch_buf][fetch_tag.layer];
-    end
+    operand_buf <= fetch_buf;
+    operand_last <= fetch_last;
+    operand_tag <= fetch_tag;
+    {operand_q, operand_i} <= ram_read_data[fetch_buf];
+    operand_root <= scale_root[fetch_buf][fetch_tag.layer];
+    operand_shift <= scale_shift[fetch_buf][fetch_tag.layer];
   end
 
-  // Scaling multiplier, first stage: carry-save products
+  // Multiply by the root, carry-save stage
   cjt_multiplier #(
     .A_WIDTH  (18),
     .B_WIDTH  (16),
@@ -382,48 +380,40 @@ module cjt_normalizer (
   );
 
   always_ff @(posedge readout_clk) begin
-    if (operand_valid) begin
-      partial_buf <= operand_buf;
-      partial_last <= operand_last;
-      partial_tag <= operand_tag;
-      partial_shift <= operand_shift;
-      partial_i_sum <= scaled_i_sum;
-      partial_i_carry <= scaled_i_carry;
-      partial_q_sum <= scaled_q_sum;
-      partial_q_carry <= scaled_q_carry;
-    end
+    partial_buf <= operand_buf;
+    partial_last <= operand_last;
+    partial_tag <= operand_tag;
+    partial_shift <= operand_shift;
+    partial_i_sum <= scaled_i_sum;
+    partial_i_carry <= scaled_i_carry;
+    partial_q_sum <= scaled_q_sum;
+    partial_q_carry <= scaled_q_carry;
   end
 
   // Release the buffer and its scale entries as its last port leaves the multiplier
   assign release_buffer[0] = advance & partial_valid & partial_last & !partial_buf;
   assign release_buffer[1] = advance & partial_valid & partial_last & partial_buf;
 
-  // Scaling multiplier, second stage
+  // Add the product carries
   always_ff @(posedge readout_clk) begin
-    if (partial_valid) begin
-      product_tag <= partial_tag;
-      product_shift <= partial_shift;
-      product_i <= partial_i_sum + partial_i_carry;
-      product_q <= partial_q_sum + partial_q_carry;
-    end
+    product_tag <= partial_tag;
+    product_shift <= partial_shift;
+    product_i <= partial_i_sum + partial_i_carry;
+    product_q <= partial_q_sum + partial_q_carry;
   end
 
-  // Shift right by s - 1, where s = 25 - sh / 2
+  // Shift right by s - 1, where s = 24 - sh / 2
   always_ff @(posedge readout_clk) begin
-    if (product_valid) begin
-      shifted_tag <= product_tag;
-      shifted_i <= 30'(product_i >>> product_shift);
-      shifted_q <= 30'(product_q >>> product_shift);
-    end
+    shifted_tag <= product_tag;
+    shifted_i <= 30'(product_i >>> product_shift);
+    shifted_q <= 30'(product_q >>> product_shift);
   end
 
-  // Round and saturate
+  // Round and saturate the port
   always_ff @(posedge readout_clk) begin
-    if (shifted_valid) begin
-      rounded_tag <= shifted_tag;
-      rounded_i <= round_saturate(shifted_i);
-      rounded_q <= round_saturate(shifted_q);
-    end
+    rounded_tag <= shifted_tag;
+    rounded_i <= round_saturate(shifted_i);
+    rounded_q <= round_saturate(shifted_q);
   end
 
   // Pack two ports a beat
@@ -436,7 +426,7 @@ module cjt_normalizer (
   assign beat = {rounded_tag.port[4:1], rounded_tag.trp, rounded_tag.layer, rounded_tag.subband,
                  rounded_q, rounded_i, pair_even};
 
-  // Output register and skid buffer on the free-running clock
+  // Drive the output register and skid buffer on the free-running clock
   assign out_free = !precoder_valid | precoder_ready;
 
   always_ff @(posedge clk) begin
@@ -470,8 +460,9 @@ module cjt_normalizer (
     end
   end
 
+  // Load every new beat into the skid register; only the output register waits on precoder_ready
   always_ff @(posedge clk) begin
-    if (beat_in && !out_free) begin
+    if (beat_in) begin
       skid_data <= beat;
       skid_last <= rounded_tag.report_last;
       skid_slot <= rounded_tag.slot;
@@ -480,7 +471,7 @@ module cjt_normalizer (
 
   assign precoder_data = {4'd0, out_data};
 
-  // Report done in the cycle after its last beat is taken
+  // Flag a report done in the cycle after its last beat
   always_ff @(posedge clk) begin
     if (core_rst)
       report_done <= 1'b0;
@@ -491,6 +482,15 @@ module cjt_normalizer (
   always_ff @(posedge clk) begin
     if (precoder_valid && precoder_ready && precoder_last)
       report_done_slot <= out_slot;
+  end
+
+  // Check the sequencer and datapath against the buffer state
+  always @(posedge clk) begin
+    if (!core_rst) begin
+      assert (!(sb_start && buffer_busy[sb_buf]));
+      assert (!(port_valid && (!buffer_busy[port_buf] || buffer_full[port_buf])));
+      assert (!(power_valid && !buffer_busy[power_buf]));
+    end
   end
 
   assign normalizer_busy = |buffer_busy | root_busy | root_done | fetch_valid | operand_valid

@@ -19,30 +19,28 @@ module cjt_phase_broadcast #(
   input  logic [47:0]      table_rdata3,
 
   output logic             swap_pending,
-  output logic [3:0]       bc_valid,
-  output logic [3:0]       bc_pass,
-  output logic [3:0]       bc_swap,
-  output logic [3:0][1:0]  bc_n1,
-  output logic [3:0][1:0]  bc_n2,
-  output logic [3:0][47:0] bc_phase
+  output logic [3:0]       broadcast_valid,
+  output logic [3:0]       broadcast_pass,
+  output logic [3:0]       broadcast_swap,
+  output logic [3:0][1:0]  broadcast_n1,
+  output logic [3:0][1:0]  broadcast_n2,
+  output logic [3:0][47:0] broadcast_phase
 );
 
   logic        select_valid;
   logic        select_swap;
   logic [1:0]  select_trp;
-  logic        select_pass;
   logic [1:0]  select_n1;
   logic [1:0]  select_n2;
   logic [3:0][47:0] tables;
 
   logic        word_valid;
   logic        word_swap;
-  logic        word_pass;
   logic [1:0]  word_n1;
   logic [1:0]  word_n2;
   logic [47:0] word_phase;
 
-  // Stage 0: hold the port while its table is read
+  // Hold the port while its table is read (stage 0)
   always_ff @(posedge clk) begin
     if (core_rst) begin
       select_valid <= 1'b0;
@@ -59,7 +57,7 @@ module cjt_phase_broadcast #(
     select_n2 <= issue_n2;
   end
 
-  // Stage 1: select the TRP's table beside the macros
+  // Select the TRP's table beside the macros (stage 1)
   assign tables = {table_rdata3, table_rdata2, table_rdata1, table_rdata0};
 
   always_ff @(posedge clk) begin
@@ -78,28 +76,31 @@ module cjt_phase_broadcast #(
     word_n2 <= select_n2;
   end
 
-  // Stage 2: one copy of the word in each lane quadrant
+  // Copy the word into each lane quadrant (stage 2)
   // Keep the copies apart, because synthesis would otherwise merge them into one register.
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : quadrants
     (* keep *) always_ff @(posedge clk) begin
       if (core_rst) begin
-        bc_valid[quadrant] <= 1'b0;
-        bc_swap[quadrant] <= 1'b0;
+        broadcast_valid[quadrant] <= 1'b0;
+        broadcast_swap[quadrant] <= 1'b0;
       end else begin
-        bc_valid[quadrant] <= word_valid;
-        bc_swap[quadrant] <= word_swap;
+        broadcast_valid[quadrant] <= word_valid;
+        broadcast_swap[quadrant] <= word_swap;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      bc_phase[quadrant] <= word_phase;
-      bc_n1[quadrant] <= word_n1;
-      bc_n2[quadrant] <= word_n2;
+      broadcast_phase[quadrant] <= word_phase;
+      broadcast_n1[quadrant] <= word_n1;
+      broadcast_n2[quadrant] <= word_n2;
     end
   end
 
   // Carry the pass only where a port can take two
   if (TWO_PASS) begin : two_pass
+    logic select_pass;
+    logic word_pass;
+
     always_ff @(posedge clk) begin
       select_pass <= issue_pass;
       word_pass <= select_pass;
@@ -107,13 +108,11 @@ module cjt_phase_broadcast #(
 
     for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : quadrants
       (* keep *) always_ff @(posedge clk) begin
-        bc_pass[quadrant] <= word_pass;
+        broadcast_pass[quadrant] <= word_pass;
       end
     end
   end else begin : one_pass
-    assign select_pass = 1'b0;
-    assign word_pass = 1'b0;
-    assign bc_pass = '0;
+    assign broadcast_pass = '0;
   end
 
   // Flag a swap that has not reached the lanes

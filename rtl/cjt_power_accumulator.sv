@@ -60,7 +60,7 @@ module cjt_power_accumulator (
     return rows;
   endfunction
 
-  // Stage 11: each square reduced to carry-save form
+  // Compress each square (stage 11)
   assign rows_i = square_rows(port_i);
   assign rows_q = square_rows(port_q);
 
@@ -100,7 +100,7 @@ module cjt_power_accumulator (
     carry_q <= carry_q_next;
   end
 
-  // Stage 12: squared magnitude
+  // Sum both squares (stage 12)
   cjt_carry_save_tree #(
     .ROWS  (4),
     .WIDTH (32)
@@ -125,7 +125,7 @@ module cjt_power_accumulator (
     square <= square_sum + square_carry;
   end
 
-  // Stage 13: one 40-bit add in the feedback loop
+  // Accumulate with one 40-bit add in the loop (stage 13)
   assign accumulator_next = (square_first ? 40'd0 : accumulator) + {8'd0, square};
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 // CJT reconstructor top
 
 module cjt_reconstructor #(
-  parameter int NUM_LANES = 16
+  parameter int NUM_LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -10,6 +10,7 @@ module cjt_reduction_tree #(
   input  logic [NUM_LANES-1:0]       term_i_negative,
   input  logic [NUM_LANES-1:0]       term_q_negative,
 
+  input  logic                       quadrant_pass,
   input  logic                       central_load,
   input  logic                       central_pass,
 
@@ -17,11 +18,10 @@ module cjt_reduction_tree #(
   output logic [15:0]                port_q
 );
 
-  // Add half of the 6 dropped bits, once per port
-  localparam logic [21:0] ROUNDING = 22'd32;
-
   logic [3:0][19:0] quadrant_i;
   logic [3:0][19:0] quadrant_q;
+  logic [3:0]       quadrant_i_carry;
+  logic [3:0]       quadrant_q_carry;
 
   logic [21:0] sum_i_next;
   logic [21:0] carry_i_next;
@@ -34,29 +34,36 @@ module cjt_reduction_tree #(
   logic [21:0] total_i;
   logic [21:0] total_q;
 
-  // Stage 8: quadrant sums of lanes j, j + 4, j + 8 and j + 12
+  // Sum lanes j, j + 4, j + 8 and j + 12 in quadrant j (stage 8)
+  // Quadrant 0 also adds the rounding half, on the first pass only.
   for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : quadrants
     localparam int LANES = (NUM_LANES - quadrant + 3) / 4;
+    localparam int ROWS = quadrant == 0 ? 2 * LANES + 1 : 2 * LANES;
 
-    logic [2*LANES-1:0][19:0] rows_i;
-    logic [2*LANES-1:0][19:0] rows_q;
+    logic [ROWS-1:0][19:0] rows_i;
+    logic [ROWS-1:0][19:0] rows_q;
     logic [19:0] sum_i_quadrant;
     logic [19:0] carry_i_quadrant;
     logic [19:0] sum_q_quadrant;
     logic [19:0] carry_q_quadrant;
 
-    // Each term sign-extended, and the 1 that completes a negative term
+    // Terms sign-extended, then the 1s that complete negative terms, grouped so that sparse rows meet
     for (genvar k = 0; k < LANES; k++) begin : terms
       localparam int LANE = quadrant + 4 * k;
 
-      assign rows_i[2*k] = {{2{term_i[LANE][17]}}, term_i[LANE]};
-      assign rows_q[2*k] = {{2{term_q[LANE][17]}}, term_q[LANE]};
-      assign rows_i[2*k+1] = {19'd0, term_i_negative[LANE]};
-      assign rows_q[2*k+1] = {19'd0, term_q_negative[LANE]};
+      assign rows_i[k] = {{2{term_i[LANE][17]}}, term_i[LANE]};
+      assign rows_q[k] = {{2{term_q[LANE][17]}}, term_q[LANE]};
+      assign rows_i[LANES+k] = {19'd0, term_i_negative[LANE]};
+      assign rows_q[LANES+k] = {19'd0, term_q_negative[LANE]};
+    end
+
+    if (quadrant == 0) begin : rounding
+      assign rows_i[ROWS-1] = quadrant_pass ? 20'd0 : 20'd32;
+      assign rows_q[ROWS-1] = quadrant_pass ? 20'd0 : 20'd32;
     end
 
     cjt_carry_save_tree #(
-      .ROWS  (2 * LANES),
+      .ROWS  (ROWS),
       .WIDTH (20)
     ) tree_i (
       .rows  (rows_i),
@@ -65,7 +72,7 @@ module cjt_reduction_tree #(
     );
 
     cjt_carry_save_tree #(
-      .ROWS  (2 * LANES),
+      .ROWS  (ROWS),
       .WIDTH (20)
     ) tree_q (
       .rows  (rows_q),
@@ -73,30 +80,39 @@ module cjt_reduction_tree #(
       .carry (carry_q_quadrant)
     );
 
+    // Split the carry-propagate add at bit 10 and send its carry on to the centre. Without that carry
+    // the register falls short of the sum by at most 1024, so it still reads as a signed 20-bit value,
+    // because a quadrant sum stays below 2^19 - 1024.
     always_ff @(posedge clk) begin
-      quadrant_i[quadrant] <= sum_i_quadrant + carry_i_quadrant;
-      quadrant_q[quadrant] <= sum_q_quadrant + carry_q_quadrant;
+      {quadrant_i_carry[quadrant], quadrant_i[quadrant][9:0]} <= sum_i_quadrant[9:0]
+                                                              + carry_i_quadrant[9:0];
+      {quadrant_q_carry[quadrant], quadrant_q[quadrant][9:0]} <= sum_q_quadrant[9:0]
+                                                              + carry_q_quadrant[9:0];
+      quadrant_i[quadrant][19:10] <= sum_i_quadrant[19:10] + carry_i_quadrant[19:10];
+      quadrant_q[quadrant][19:10] <= sum_q_quadrant[19:10] + carry_q_quadrant[19:10];
     end
   end
 
-  // Stage 9: central carry-save sum
+  // Compress the quadrants at the centre (stage 9)
   if (NUM_LANES < 16) begin : two_pass
-    logic [5:0][21:0] rows_i;
-    logic [5:0][21:0] rows_q;
+    logic [9:0][21:0] rows_i;
+    logic [9:0][21:0] rows_q;
 
-    // Fold in the first pass, held in carry-save form with its rounding already inside
+    // Fold in the first pass, held in carry-save form
     for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : quadrants
       assign rows_i[quadrant] = {{2{quadrant_i[quadrant][19]}}, quadrant_i[quadrant]};
       assign rows_q[quadrant] = {{2{quadrant_q[quadrant][19]}}, quadrant_q[quadrant]};
+      assign rows_i[4+quadrant] = {11'd0, quadrant_i_carry[quadrant], 10'd0};
+      assign rows_q[4+quadrant] = {11'd0, quadrant_q_carry[quadrant], 10'd0};
     end
 
-    assign rows_i[4] = central_pass ? sum_i : ROUNDING;
-    assign rows_i[5] = central_pass ? carry_i : '0;
-    assign rows_q[4] = central_pass ? sum_q : ROUNDING;
-    assign rows_q[5] = central_pass ? carry_q : '0;
+    assign rows_i[8] = central_pass ? sum_i : '0;
+    assign rows_i[9] = central_pass ? carry_i : '0;
+    assign rows_q[8] = central_pass ? sum_q : '0;
+    assign rows_q[9] = central_pass ? carry_q : '0;
 
     cjt_carry_save_tree #(
-      .ROWS  (6),
+      .ROWS  (10),
       .WIDTH (22)
     ) tree_i (
       .rows  (rows_i),
@@ -105,7 +121,7 @@ module cjt_reduction_tree #(
     );
 
     cjt_carry_save_tree #(
-      .ROWS  (6),
+      .ROWS  (10),
       .WIDTH (22)
     ) tree_q (
       .rows  (rows_q),
@@ -123,19 +139,18 @@ module cjt_reduction_tree #(
       end
     end
   end else begin : one_pass
-    logic [4:0][21:0] rows_i;
-    logic [4:0][21:0] rows_q;
+    logic [7:0][21:0] rows_i;
+    logic [7:0][21:0] rows_q;
 
     for (genvar quadrant = 0; quadrant < 4; quadrant++) begin : quadrants
       assign rows_i[quadrant] = {{2{quadrant_i[quadrant][19]}}, quadrant_i[quadrant]};
       assign rows_q[quadrant] = {{2{quadrant_q[quadrant][19]}}, quadrant_q[quadrant]};
+      assign rows_i[4+quadrant] = {11'd0, quadrant_i_carry[quadrant], 10'd0};
+      assign rows_q[4+quadrant] = {11'd0, quadrant_q_carry[quadrant], 10'd0};
     end
 
-    assign rows_i[4] = ROUNDING;
-    assign rows_q[4] = ROUNDING;
-
     cjt_carry_save_tree #(
-      .ROWS  (5),
+      .ROWS  (8),
       .WIDTH (22)
     ) tree_i (
       .rows  (rows_i),
@@ -144,7 +159,7 @@ module cjt_reduction_tree #(
     );
 
     cjt_carry_save_tree #(
-      .ROWS  (5),
+      .ROWS  (8),
       .WIDTH (22)
     ) tree_q (
       .rows  (rows_q),
@@ -160,7 +175,7 @@ module cjt_reduction_tree #(
     end
   end
 
-  // Stage 10: carry-propagate add and drop 6 bits into the subband buffer write register
+  // Add the carries and drop 6 bits (stage 10)
   assign total_i = sum_i + carry_i;
   assign total_q = sum_q + carry_q;
 

@@ -14,16 +14,17 @@ module cjt_rsqrt (
   output logic [4:0]  shift
 );
 
-  // Seeds round(65536 / sqrt((i + 0.5) / 64)); indices below 16 only occur for zero power
-  localparam logic [17:0] SEED [64] = '{
-    0, 0, 0, 0, 0, 0, 0, 0,
-    0, 0, 0, 0, 0, 0, 0, 0,
-    129071, 125329, 121894, 118728, 115796, 113071, 110530, 108152,
-    105922, 103824, 101847, 99978, 98208, 96529, 94934, 93415,
-    91966, 90583, 89261, 87995, 86781, 85616, 84497, 83420,
-    82384, 81385, 80422, 79492, 78594, 77726, 76885, 76072,
-    75283, 74519, 73778, 73058, 72359, 71679, 71019, 70376,
-    69750, 69141, 68548, 67969, 67405, 66855, 66318, 65794
+  // Seeds round(65536 / sqrt((i + 0.5) / 64)) from index 63 at the top down to 0
+  // Indices below 16 only occur for zero power, which then gives a root of 0.
+  localparam logic [64*18-1:0] SEED = {
+    18'd65794, 18'd66318, 18'd66855, 18'd67405, 18'd67969, 18'd68548, 18'd69141, 18'd69750,
+    18'd70376, 18'd71019, 18'd71679, 18'd72359, 18'd73058, 18'd73778, 18'd74519, 18'd75283,
+    18'd76072, 18'd76885, 18'd77726, 18'd78594, 18'd79492, 18'd80422, 18'd81385, 18'd82384,
+    18'd83420, 18'd84497, 18'd85616, 18'd86781, 18'd87995, 18'd89261, 18'd90583, 18'd91966,
+    18'd93415, 18'd94934, 18'd96529, 18'd98208, 18'd99978, 18'd101847, 18'd103824, 18'd105922,
+    18'd108152, 18'd110530, 18'd113071, 18'd115796, 18'd118728, 18'd121894, 18'd125329, 18'd129071,
+    18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0,
+    18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0, 18'd0
   };
 
   // 3 * 2^16, the Newton step's 3 in 16 fraction bits
@@ -33,13 +34,13 @@ module cjt_rsqrt (
   logic [4:0]  pairs_next;
   logic [4:0]  pairs;
   logic [17:0] x;
+  logic [17:0] seed;
   logic [17:0] y;
   logic [17:0] y_next;
   logic [19:0] t1;
   logic [19:0] t2;
   logic [19:0] t3;
 
-  logic        operand_load;
   logic [17:0] operand_a_next;
   logic [19:0] operand_b_next;
   logic [17:0] operand_a;
@@ -80,36 +81,38 @@ module cjt_rsqrt (
       done <= busy && step == 5'd20;
   end
 
-  // Step 0: shift of 2 * pairs, output shift 24 - pairs
+  // Take the shift from the pairs (step 0)
   always_ff @(posedge clk) begin
     if (start) begin
       pairs <= pairs_next;
       zero <= pairs_next == 5'd20;
-      shift <= 5'd24 - pairs_next;
+      shift <= 5'd23 - pairs_next;
     end
   end
 
-  // Step 1: normalized power in [2^16, 2^18)
+  // Normalize the power into [2^16, 2^18) (step 1)
   always_ff @(posedge clk) begin
     if (busy && step == 5'd1)
       x <= 18'((power << {pairs, 1'b0}) >> 22);
   end
 
-  // Newton step terms from the shared product
+  // Look up the seed by the top 6 bits of x
+  assign seed = SEED[18*x[17:12] +: 18];
+
+  // Form the Newton terms from the product
   assign t1 = product[35:16];
   assign t2 = product[37:18];
   assign t3 = t2 > THREE ? 20'd0 : THREE - t2;
   assign y_next = product[37:35] != 3'd0 ? 18'h3FFFF : product[34:17];
 
-  // Operands: y * y, then x * t1, then y * t3, twice
+  // Feed y * y, then x * t1, then y * t3, twice
   always_comb begin
-    operand_load = busy;
     operand_a_next = y;
     operand_b_next = {2'b00, y};
     case (step)
       5'd2: begin
-        operand_a_next = SEED[x[17:12]];
-        operand_b_next = {2'b00, SEED[x[17:12]]};
+        operand_a_next = seed;
+        operand_b_next = {2'b00, seed};
       end
       5'd5, 5'd14: begin
         operand_a_next = x;
@@ -123,26 +126,23 @@ module cjt_rsqrt (
         operand_a_next = y_next;
         operand_b_next = {2'b00, y_next};
       end
-      default: operand_load = 1'b0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (busy) begin
       case (step)
-        5'd2: y <= SEED[x[17:12]];
+        5'd2: y <= seed;
         5'd11, 5'd20: y <= y_next;
         default: y <= y;
       endcase
     end
   end
 
-  // Shared multiplier, two stages
+  // Multiply in two stages, shared by every step
   always_ff @(posedge clk) begin
-    if (operand_load) begin
-      operand_a <= operand_a_next;
-      operand_b <= operand_b_next;
-    end
+    operand_a <= operand_a_next;
+    operand_b <= operand_b_next;
   end
 
   cjt_multiplier #(
@@ -156,13 +156,17 @@ module cjt_rsqrt (
   );
 
   always_ff @(posedge clk) begin
-    if (busy) begin
-      partial_sum <= multiplier_sum;
-      partial_carry <= multiplier_carry;
-      product <= partial_sum + partial_carry;
-    end
+    partial_sum <= multiplier_sum;
+    partial_carry <= multiplier_carry;
+    product <= partial_sum + partial_carry;
   end
 
   assign root = y;
+
+  // Check that no power arrives while a root is running
+  always @(posedge clk) begin
+    if (!core_rst)
+      assert (!(start && busy));
+  end
 
 endmodule

@@ -42,7 +42,6 @@ module cjt_term_lane #(
 
   logic [1:0][22:0] load_coefs;
   logic        first_hit;
-  logic        second_hit;
   logic        shadow_first_valid;
   logic [21:0] shadow_first;
   logic        active_first_valid;
@@ -134,12 +133,12 @@ module cjt_term_lane #(
 
   // Hold the second-pass coefficient where one can reach this lane
   if (HAS_SECOND) begin : second_pass
+    logic        second_hit;
+    logic        shadow_second_clk;
     logic        shadow_second_valid;
     logic [21:0] shadow_second;
     logic        active_second_valid;
     logic [21:0] active_second;
-
-    logic        shadow_second_clk;
 
     assign second_hit = load_valid && load_pair == 3'(SECOND / 2);
 
@@ -182,8 +181,6 @@ module cjt_term_lane #(
         coef = {active_first_valid, active_first};
     end
   end else if (NUM_LANES < 16) begin : first_only
-    assign second_hit = 1'b0;
-
     always_comb begin
       if (bc_pass)
         coef = '0;
@@ -193,18 +190,17 @@ module cjt_term_lane #(
         coef = {active_first_valid, active_first};
     end
   end else begin : single_pass
-    assign second_hit = 1'b0;
     assign coef = bc_swap ? {shadow_first_valid, shadow_first} : {active_first_valid, active_first};
   end
 
-  // Stage 3: phase sum
+  // Sum the phases (stage 3)
   assign theta_valid_next = bc_valid & coef[VALID];
   assign basis = bc_phase[12*coef[1:0] +: 12];
 
   // Spatial and coefficient phases move whole sixteenths of a turn, so only the top nibble adds
   assign turn = basis[11:8] + coef[13:10] + bc_n1 * coef[9:6] + bc_n2 * coef[5:2];
 
-  // Clock each stage only for a valid port; the valid bits run on the free clock
+  // Clock each stage only for a valid port
   cjt_clock_gate theta_gate (
     .clk         (clk),
     .enable      (core_rst | theta_valid_next),
@@ -217,6 +213,7 @@ module cjt_term_lane #(
     theta_amp <= coef[21:14];
   end
 
+  // Pipe the valid bits on the free-running clock
   always_ff @(posedge clk) begin
     if (core_rst) begin
       theta_valid <= 1'b0;
@@ -233,7 +230,7 @@ module cjt_term_lane #(
     end
   end
 
-  // Stage 4: octant fold and lookup
+  // Fold the octant and look up (stage 4)
   assign octant = theta[11:9];
   assign residue = theta[8:0];
   assign address = octant[0] ? 10'd512 - {1'b0, residue} : {1'b0, residue};
@@ -258,7 +255,7 @@ module cjt_term_lane #(
     lookup_amp <= theta_amp;
   end
 
-  // Stage 5: exchange magnitudes and restore signs by octant
+  // Exchange magnitudes and restore signs (stage 5)
   assign exchange = lookup_octant[0] ^ lookup_octant[1];
 
   cjt_clock_gate sign_gate (
@@ -276,7 +273,7 @@ module cjt_term_lane #(
     sign_amp <= lookup_amp;
   end
 
-  // Stage 6: amplitude times magnitude in carry-save form
+  // Multiply amplitude by magnitude (stage 6)
   cjt_multiplier #(
     .A_WIDTH (9),
     .B_WIDTH (8)
@@ -313,7 +310,7 @@ module cjt_term_lane #(
     product_q_negative <= sine_negative;
   end
 
-  // Stage 7: carry-propagate add, zero unless a port of this lane reaches the output register
+  // Add the carries and zero an invalid term (stage 7)
   // A negative term leaves as its ones' complement, and the quadrant adder adds the missing 1.
   assign product_i = product_i_sum + product_i_carry;
   assign product_q = product_q_sum + product_q_carry;

@@ -1190,10 +1190,10 @@ module cjt_reconstructor_tb;
 
     // Precoder beat held with ready low
     wait (segment_started[3]);
-    @(posedge clk iff precoder_valid_sampled);
     @(negedge clk);
     ready_forced_low = 1;
-    repeat (3) @(posedge clk);
+    @(posedge clk iff precoder_valid_sampled);
+    repeat (2) @(posedge clk);
     progress("core reset with a beat waiting on precoder_ready");
     core_reset_pulse(CORE_RESET_CYCLES);
     ready_forced_low = 0;
@@ -1354,6 +1354,14 @@ module cjt_reconstructor_tb;
     scan_mode = 0;
     scan_in = '0;
     error_count = 0;
+    report_ready_sampled = 0;
+    precoder_valid_sampled = 0;
+    precoder_ready_sampled = 0;
+    precoder_data_sampled = '0;
+    precoder_last_sampled = 0;
+    apb_pready_sampled = 0;
+    apb_prdata_sampled = '0;
+    apb_pslverr_sampled = 0;
     armed = 0;
     core_low_edges = 0;
     core_high_edges = 0;

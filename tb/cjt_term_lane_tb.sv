@@ -27,6 +27,8 @@ module cjt_term_lane_tb;
   logic term_q_negative;
   logic signed [18:0] value_i;
   logic signed [18:0] value_q;
+  logic signed [18:0] sampled_i;
+  logic signed [18:0] sampled_q;
 
   cjt_term_lane dut (
     .clk(clk),
@@ -52,6 +54,13 @@ module cjt_term_lane_tb;
   // A negative term leaves the lane in ones' complement, and its negative bit adds the missing 1
   assign value_i = $signed({term_i[17], term_i}) + $signed({18'b0, term_i_negative});
   assign value_q = $signed({term_q[17], term_q}) + $signed({18'b0, term_q_negative});
+
+  // Sample the terms late in each cycle, so that no edge depends on the order of processes at that edge
+  always @(negedge clk) begin
+    #0.4;
+    sampled_i = value_i;
+    sampled_q = value_q;
+  end
 
   logic [23:0] sincos [PHASES];
   int error_count;
@@ -146,12 +155,12 @@ module cjt_term_lane_tb;
       longint source;
       source = cycle - longint'(latency);
       if (expect_valid.exists(source)) begin
-        if (value_i !== 19'(expect_i[source]) || value_q !== 19'(expect_q[source]))
+        if (sampled_i !== 19'(expect_i[source]) || sampled_q !== 19'(expect_q[source]))
           note_error($sformatf("phase %0d: term (%0d, %0d), expected (%0d, %0d)", expect_theta[source],
-                               value_i, value_q, expect_i[source], expect_q[source]));
+                               sampled_i, sampled_q, expect_i[source], expect_q[source]));
         expect_valid.delete(source);
-      end else if (value_i !== 0 || value_q !== 0) begin
-        note_error($sformatf("term (%0d, %0d) with no valid port", value_i, value_q));
+      end else if (sampled_i !== 0 || sampled_q !== 0) begin
+        note_error($sformatf("term (%0d, %0d) with no valid port", sampled_i, sampled_q));
       end
     end
   end
@@ -217,7 +226,7 @@ module cjt_term_lane_tb;
     bc_swap = 0;
     for (int wait_cycles = 1; wait_cycles <= MAX_LATENCY; wait_cycles++) begin
       @(posedge clk);
-      if (value_i !== 0 || value_q !== 0) begin
+      if (sampled_i !== 0 || sampled_q !== 0) begin
         latency = wait_cycles;
         break;
       end
@@ -227,8 +236,8 @@ module cjt_term_lane_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (value_i != 511 || value_q != 0)
-      note_error($sformatf("phase 0: term (%0d, %0d), expected (511, 0)", value_i, value_q));
+    if (sampled_i != 511 || sampled_q != 0)
+      note_error($sformatf("phase 0: term (%0d, %0d), expected (511, 0)", sampled_i, sampled_q));
     $display("term lane: latency %0d cycles from the broadcast port to the term", latency);
     idle(MAX_LATENCY);
     checking = 1;
