@@ -511,7 +511,9 @@ module cjt_report_parser (
     end else if (token_step) begin
       group_count <= token_group_end ? 5'd0 : count_after;
       if (token_coef)
-        pack_buffer[16 * group_count[1:0] +: 16] <= coefficient;
+        for (int slot = 0; slot < 4; slot++)
+          if (group_count[1:0] == 2'(slot))
+            pack_buffer[16 * slot +: 16] <= coefficient;
       if (token_group_end)
         trp_counts[{token_layer, token_pol}] <= count_after;
     end

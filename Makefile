@@ -1,0 +1,90 @@
+# CJT reconstructor build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+export FLOW_HOME THREADS FLOW_DIR RTL_FILES
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS := env TMPDIR=/tmp yosys -q
+TIMER := $(shell test -x /usr/bin/time && echo /usr/bin/time)
+PROGRESS := ^(lib|synth|scan|floorplan|macros|flow|check|image|FLOW FAIL|CHECK)
+
+# Run one stage with its log, runtime and peak memory
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "== $(1)"
+	@$(if $(TIMER),$(TIMER) -f "$(1) %e s %M KB" -o $(FLOW_DIR)/logs/$(1).time) $(2) 2>&1 \
+	  | tee $(FLOW_DIR)/logs/$(1).log | { grep --line-buffered -E '$(PROGRESS)' || true; } \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@$(if $(TIMER),cat $(FLOW_DIR)/logs/$(1).time | tee -a $(FLOW_DIR)/logs/runtime.txt)
+endef
+
+COMMON := flow/settings.tcl flow/common.tcl
+SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: lib synth scan floorplan tapcell pdn global_place resize detail_place place check-floorplan flow-clean
+
+lib: $(FLOW_DIR)/lib/stamp
+synth: $(FLOW_DIR)/1_synth.v
+scan: $(FLOW_DIR)/2_scan.odb
+floorplan: $(FLOW_DIR)/3_1_floorplan.odb
+tapcell: $(FLOW_DIR)/3_2_tapcell.odb
+pdn: $(FLOW_DIR)/3_3_pdn.odb
+global_place: $(FLOW_DIR)/4_1_global_place.odb
+resize: $(FLOW_DIR)/4_2_resize.odb
+detail_place: $(FLOW_DIR)/4_3_detail_place.odb
+place: detail_place $(FLOW_DIR)/reports/placed.png
+
+# Unpack the Liberty views that the flow reads
+$(FLOW_DIR)/lib/stamp:
+	@mkdir -p $(FLOW_DIR)/lib
+	@for vt in L SL; do for corner in SS FF TT; do for group in AO INVBUF OA SEQ SIMPLE; do \
+	  for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}VT_$${corner}_nldm_*.lib*; do \
+	    name=$$(basename $$lib .gz); \
+	    if [[ $$lib == *.gz ]]; then zcat $$lib > $(FLOW_DIR)/lib/$$name; else cp $$lib $(FLOW_DIR)/lib/$$name; fi; \
+	  done; done; done; done
+	@echo "lib: unpacked $$(ls $(FLOW_DIR)/lib/*.lib | wc -l) Liberty files"
+	@touch $@
+
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(FLOW_DIR)/lib/stamp
+	$(call run_stage,synth,$(YOSYS) -l $(FLOW_DIR)/logs/synth.yosys.log -c flow/synth.tcl)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(COMMON)
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_DIR)/3_1_floorplan.odb: $(FLOW_DIR)/2_scan.odb flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/check_constraints.tcl \
+  $(COMMON) $(SDC)
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,shift_constraints,$(OPENROAD) flow/check_constraints.tcl)
+
+$(FLOW_DIR)/3_2_tapcell.odb: $(FLOW_DIR)/3_1_floorplan.odb flow/tapcell.tcl $(COMMON)
+	$(call run_stage,tapcell,$(OPENROAD) flow/tapcell.tcl)
+
+$(FLOW_DIR)/3_3_pdn.odb: $(FLOW_DIR)/3_2_tapcell.odb flow/pdn.tcl $(COMMON)
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_DIR)/4_1_global_place.odb: $(FLOW_DIR)/3_3_pdn.odb flow/global_place.tcl flow/pins.tcl $(COMMON) $(SDC)
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_DIR)/4_2_resize.odb: $(FLOW_DIR)/4_1_global_place.odb flow/resize.tcl $(COMMON) $(SDC)
+	$(call run_stage,resize,$(OPENROAD) flow/resize.tcl)
+
+$(FLOW_DIR)/4_3_detail_place.odb: $(FLOW_DIR)/4_2_resize.odb flow/detail_place.tcl $(COMMON) $(SDC)
+	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/4_3_detail_place.odb flow/layout_image.py
+	$(call run_stage,image,klayout -zz -r flow/layout_image.py -rd layout_def=$(FLOW_DIR)/4_3_detail_place.def -rd image=$@ \
+	  -rd platform=$(PLATFORM_DIR))
+
+check-floorplan: $(FLOW_DIR)/3_1_floorplan.odb $(FLOW_DIR)/4_3_detail_place.odb flow/check_floorplan.tcl $(COMMON)
+	$(call run_stage,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/logs $(FLOW_DIR)/reports

@@ -1,0 +1,388 @@
+# Floorplan and scan targets
+
+source flow/common.tcl
+
+set failures 0
+proc check {condition message} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "check: $message: ok"
+  } else {
+    puts "CHECK FAIL: $message"
+    incr failures
+  }
+}
+
+proc detail {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return " ([join [lrange $items 0 3] {, }][expr {[llength $items] > 4 ? ", ..." : ""}])"
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
+}
+
+# Flow settings
+check {$core_utilization == 0.45} "core utilization setting $core_utilization"
+check {$core_aspect == 1.4} "core aspect setting $core_aspect"
+check {$keepout_size == 18.0} "keep-out setting $keepout_size um"
+check {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"} "signal routing layers $min_routing_layer to $max_routing_layer"
+check {$blocked_layers eq {M1 M2 M3 M4 M5 M6 M7}} "keep-out blocks $blocked_layers"
+check {$supply_layers eq {M8 M9}} "supply-only layers $supply_layers"
+
+# Measure a database against the outline targets
+proc measure_core {block} {
+  global dbu
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set keepout_x1 [expr {[microns [$die xMax]] - 18.0}]
+  set keepout_y1 [expr {[microns [$die yMax]] - 18.0}]
+  set keepout_in_core [expr {max(0.0, [microns [$core xMax]] - $keepout_x1) * max(0.0, [microns [$core yMax]] - $keepout_y1)}]
+  set width [microns [$core dx]]
+  set height [microns [$core dy]]
+  return [list $width $height [expr {($cell_area + $macro_area) / ($width * $height - $keepout_in_core)}]]
+}
+
+# Outline at floorplan
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $flow_dir/3_1_floorplan.odb
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set dbu [$floorplan_block getDbUnitsPerMicron]
+lassign [measure_core $floorplan_block] width height utilization
+check {abs($utilization - 0.45) <= 0.005} [format "utilization at floorplan %.2f%% (45%% target)" [expr {100 * $utilization}]]
+check {abs($width / $height - 1.4) <= 0.01} [format "core %.3f x %.3f um, aspect %.3f (1.4 target)" $width $height [expr {$width / $height}]]
+set rows [expr {$height / $row_height}]
+set sites [expr {$width / $site_width}]
+check {abs($rows - round($rows)) < 1e-6 && abs($sites - round($sites)) < 1e-6} \
+  [format "core is %d whole rows and %d whole sites" [expr {round($rows)}] [expr {round($sites)}]]
+
+# Placed database
+load_checkpoint 4_3_detail_place
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+lassign [measure_core $block] width height utilization
+puts [format "check: utilization after placement %.2f%% (cells, taps and macros)" [expr {100 * $utilization}]]
+
+# Keep-out
+set keepout_x1 [expr {[$die xMax] - int(round($keepout_size * $dbu))}]
+set keepout_y1 [expr {[$die yMax] - int(round($keepout_size * $dbu))}]
+set keepout_x2 [$die xMax]
+set keepout_y2 [$die yMax]
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1 && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
+    set covered 1
+  }
+}
+check {$covered} "placement blockage covers the keep-out"
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= $keepout_x1 && [$box yMin] <= $keepout_y1 && [$box xMax] >= $keepout_x2 && [$box yMax] >= $keepout_y2} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+check {[llength [lsort -unique $blocked]] == 7} "routing blockage over the keep-out on [lsort -unique $blocked]"
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
+    lappend intruders [$inst getName]
+  }
+}
+check {[llength $intruders] == 0} "no cell in the keep-out[detail $intruders]"
+set pins_inside {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]} {
+        lappend pins_inside [$bterm getName]
+      }
+    }
+  }
+}
+check {[llength $pins_inside] == 0} "no pin in the keep-out[detail $pins_inside]"
+
+# Wires on M1 to M7 in the keep-out, supply and signal
+set low_layers {}
+foreach name $blocked_layers {
+  lappend low_layers [[$tech findLayer $name] getRoutingLevel]
+}
+set top_blocked [tcl::mathfunc::max {*}$low_layers]
+# A via counts by its bottom layer, since its lower landing is on that layer.
+proc low_shape {box} {
+  global top_blocked
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    return [expr {[[$via getBottomLayer] getRoutingLevel] <= $top_blocked}]
+  }
+  return [expr {[[$box getTechLayer] getRoutingLevel] <= $top_blocked}]
+}
+set wires_inside 0
+set signal_wires 0
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps $box $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2] && [low_shape $box]} {
+        incr wires_inside
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr signal_wires
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      if {$level <= $top_blocked && [$shape xMax] > $keepout_x1 && [$shape xMin] < $keepout_x2 \
+        && [$shape yMax] > $keepout_y1 && [$shape yMin] < $keepout_y2} {
+        incr wires_inside
+      }
+    }
+  }
+}
+check {$wires_inside == 0} "no M1 to M7 wire or via in the keep-out ($signal_wires routed signal nets)"
+
+# Pin sides
+set wrong_side {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set distances [list \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  if {[string match report_* $name]} {
+    set expected west
+  } elseif {[string match precoder_* $name]} {
+    set expected east
+  } else {
+    set expected south
+  }
+  if {$side ne $expected} {
+    lappend wrong_side "$name ($side)"
+  }
+}
+check {[llength $wrong_side] == 0} "report pins west, precoder pins east, the rest south[detail $wrong_side]"
+
+# Macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+check {[llength $macros] == 8} "[llength $macros] macros"
+set bad_orient {}
+set off_grid {}
+set outside {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend bad_orient "[$inst getName] [$inst getOrient]"
+  }
+  set x [expr {[microns [expr {[$box xMin] - [$core xMin]}]] / $site_width}]
+  set y [expr {[microns [expr {[$box yMin] - [$core yMin]}]] / $macro_row_step}]
+  if {abs($x - round($x)) > 1e-6 || abs($y - round($y)) > 1e-6} {
+    lappend off_grid [$inst getName]
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+check {[llength $bad_orient] == 0} "macro orientations R0 or MY only[detail $bad_orient]"
+check {[llength $off_grid] == 0} "macros on the site grid and on rows that put their M4 pins on track[detail $off_grid]"
+check {[llength $outside] == 0} "macros inside the core[detail $outside]"
+
+# Macro channels
+# Each gap beside a macro, to another macro, the core edge or the keep-out, is closed (too narrow for a row
+# outside the halo) or at least the channel width.
+set obstacles {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend obstacles [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lappend obstacles [list keep-out $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2]
+set halo [expr {int(round(($macro_halo + $row_height) * $dbu))}]
+set channel [expr {int(round($macro_channel_min * $dbu))}]
+set narrow {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set gaps [list \
+    west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]]
+  foreach other $obstacles {
+    lassign $other name x1 y1 x2 y2
+    if {$name eq [$inst getName]} continue
+    if {$y2 > [$box yMin] && $y1 < [$box yMax]} {
+      if {$x1 >= [$box xMax]} { dict set gaps east [expr {min([dict get $gaps east], $x1 - [$box xMax])}] }
+      if {$x2 <= [$box xMin]} { dict set gaps west [expr {min([dict get $gaps west], [$box xMin] - $x2)}] }
+    }
+    if {$x2 > [$box xMin] && $x1 < [$box xMax]} {
+      if {$y1 >= [$box yMax]} { dict set gaps north [expr {min([dict get $gaps north], $y1 - [$box yMax])}] }
+      if {$y2 <= [$box yMin]} { dict set gaps south [expr {min([dict get $gaps south], [$box yMin] - $y2)}] }
+    }
+  }
+  dict for {side gap} $gaps {
+    if {$gap > $halo && $gap < $channel} {
+      lappend narrow [format "%s %s %.2f um" [$inst getName] $side [microns $gap]]
+    }
+  }
+}
+check {[llength $narrow] == 0} "macro channels closed or at least $macro_channel_min um[detail $narrow]"
+
+# Routing layers
+set high_signal {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    lappend high_signal [$net getName]
+  }
+}
+set supply_high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in $supply_layers} {
+        incr supply_high
+      }
+    }
+  }
+}
+check {[llength $high_signal] == 0} "no signal net drawn as special wiring[detail $high_signal]"
+check {$supply_high > 0} "supply mesh on $supply_layers ($supply_high shapes)"
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+check {[lsort -unique $pin_layers] eq [lsort [list $pin_layer_horizontal $pin_layer_vertical]]} "signal pins on [lsort -unique $pin_layers]"
+
+# Scan chains
+set registers [scan_registers]
+set loose {}
+foreach inst $registers {
+  if {[[[$inst findITerm SE] getNet] getName] ne "scan_enable"} {
+    lappend loose [$inst getName]
+  }
+}
+check {[llength $loose] == 0} "scan enable on every one of [llength $registers] scan flip-flops[detail $loose]"
+# Follow a net through buffers to the scan inputs and ports that it reaches.
+proc chain_loads {net} {
+  set loads {}
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $loads $ports]
+}
+
+set visited [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_out [string map {\\ {}} [format {scan_out[%d]} $chain]]
+  set net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set length 0
+  set domains {}
+  set ends {}
+  set problem ""
+  while {1} {
+    lassign [chain_loads $net] loads ports
+    if {[llength $loads] == 0} {
+      if {[lsearch -exact [string map {\\ {}} $ports] $scan_out] < 0} {
+        set problem "ends at [$net getName] without reaching $scan_out"
+      }
+      break
+    }
+    if {[llength $loads] > 1} {
+      set problem "[llength $loads] scan inputs on net [$net getName]"
+      break
+    }
+    set inst [lindex $loads 0]
+    if {[dict exists $visited [$inst getName]]} {
+      set problem "[$inst getName] is on two chains"
+      break
+    }
+    dict set visited [$inst getName] $chain
+    lappend domains [clock_root $inst]
+    if {$length == 0} {
+      lappend ends [$inst getName]
+    }
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$length} {
+    lappend ends $last
+  }
+  set expected [expr {$chain == $scan_chain_count - 1 ? "apb_pclk" : "clk"}]
+  set on_synchronizer [lsearch -all -inline $ends *first_stage*]
+  set issues $on_synchronizer
+  if {$problem ne ""} {
+    lappend issues $problem
+  }
+  check {$problem eq "" && $length > 0 && [lsort -unique $domains] eq $expected && [llength $on_synchronizer] == 0} \
+    "scan chain $chain: $length flip-flops on [lsort -unique $domains] from scan_in to scan_out[detail $issues]"
+}
+check {[dict size $visited] == [llength $registers]} "every scan flip-flop is on a chain ([dict size $visited] of [llength $registers])"
+
+if {$failures} {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: floorplan targets met"

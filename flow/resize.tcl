@@ -1,0 +1,24 @@
+# Resizing and design repair
+
+source flow/common.tcl
+
+load_checkpoint 4_1_global_place
+read_constraints func
+set_parasitics_estimate
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+
+# Repair slew, capacitance, fanout and long wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Repair setup ahead of the tree
+# The flops and clock cells stay LVT by dont_use, so only logic can move to SLVT here.
+repair_timing -setup -setup_margin 0
+report_worst_slack -max
+
+report_design_area
+save_checkpoint 4_2_resize

@@ -1,0 +1,73 @@
+# Flow settings
+
+# Design and platform
+set design_name cjt_reconstructor
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir $::env(FLOW_DIR)
+set lib_dir $flow_dir/lib
+set report_dir $flow_dir/reports
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_128x64 fakeram7_256x32}
+set cell_groups {AO INVBUF OA SEQ SIMPLE}
+
+# Synthesis
+set synth_vt L
+set synth_corner SS
+set abc_delay_target 1000
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+
+# The platform bars the xp and x1p sizes for pin access. DFFHQx4 and the low-active flops have no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+
+# Scan
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chain_count 8
+
+# Floorplan
+set core_utilization 0.45
+set core_aspect 1.4
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+set keepout_size 18.0
+set macro_halo 2.0
+
+# Macro rows step by eight cell rows, which is also 45 M4 tracks, so the SRAM pins land on track.
+set macro_row_step 2.16
+set macro_channel_min 14.0
+set subband_column_offset 35.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_pitch 0.54
+set strap_pitch_m5 5.4
+set mesh_pitch 10.8
+
+# Placement
+set place_density 0.60
+set tap_distance 25
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+set supply_layers {M8 M9}
+
+# Timing
+set slow_corner SS
+set fast_corner FF
+set slvt_dont_use {DFF*_75t_SL SDF*_75t_SL ICG*_75t_SL TIE*_75t_SL}
