@@ -88,3 +88,40 @@ check-floorplan: $(FLOW_DIR)/3_1_floorplan.odb $(FLOW_DIR)/4_3_detail_place.odb 
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+
+# Tests of the project's own
+
+SIGNOFF_CONFIG := signoff/cjt_reconstructor.toml
+TEST_DIR := build/test
+VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS)
+
+.PHONY: test test-model test-lane test-cases ci ci-function ci-flow ci-early
+
+test: test-model test-cases test-lane
+
+test-model:
+	python3 model/cjt_model.py
+
+# Regenerate the cases and fail if they differ from the committed ones
+test-cases:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+test-lane:
+	@mkdir -p $(TEST_DIR)
+	$(VERILATOR) --Mdir $(TEST_DIR)/lane --top-module cjt_term_lane_tb -o lane_tb $(RTL_FILES) tb/models/*.sv \
+	  tb/cjt_term_lane_tb.sv > $(TEST_DIR)/lane_build.log 2>&1 || { tail -20 $(TEST_DIR)/lane_build.log; exit 1; }
+	$(TEST_DIR)/lane/lane_tb | tee $(TEST_DIR)/lane.log | tail -3
+	@grep -q "^BENCH PASS" $(TEST_DIR)/lane.log && ! grep -q "BENCH FAIL" $(TEST_DIR)/lane.log
+
+# Continuous integration: function, then the flow through placement with the early sign-off run
+
+ci: test ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+
+ci-flow: place check-floorplan ci-early
+
+ci-early: $(FLOW_DIR)/4_3_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_detail_place.odb
