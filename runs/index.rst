@@ -1,0 +1,43 @@
+Runs
+====
+
+Every run below was made on this machine with the project's own flow and the installed ``signoff`` command. WNS
+and TNS are setup at SS unless noted. A dash marks a figure that the run's last stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first synthesis, 16, 14 and 12 lanes (:doc:`sizing`)
+     - before e822340
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,408 (16 lanes)
+   * - 12-lane trial placement (:doc:`placement`)
+     - f60828a
+     - detailed placement
+     - +84.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 9,884 (cells and macros)
+
+.. toctree::
+   :hidden:
+
+   sizing
+   placement
+   mutant-read
