@@ -41,3 +41,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    sizing
    placement
    mutant-read
+   mutants

@@ -902,6 +902,7 @@ module cjt_reconstructor_tb;
   task automatic run_workload();
     longint interval;
     longint worst;
+    longint bound;
     longint stall;
     longint stall_min;
     longint stall_max;
@@ -935,6 +936,11 @@ module cjt_reconstructor_tb;
     end
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE report_cycles %0d", worst);
+
+    // Hold the interval to the bound for the lane count: 6,400 with 16 lanes, 8,200 with 12 to 15
+    bound = (lanes == 16) ? 6400 : 8200;
+    assert (worst <= bound)
+    else note_error($sformatf("report_cycles %0d over the bound of %0d for %0d lanes", worst, bound, lanes));
     $display("stall cycles per subband: min %0d, mean %0.1f, max %0d over %0d subbands", stall_min,
              real'(stall_sum) / real'(stall_count), stall_max, stall_count);
   endtask
@@ -1152,6 +1158,11 @@ module cjt_reconstructor_tb;
     apb_check(ADDR_MALFORMED, 32'h0);
     apb_reset_then_read(ADDR_ID, {24'h434A54, 8'(lanes)});
     apb_cycles(CONFIG_SETTLE_CYCLES);
+
+    // Run the last report with scan_mode set, where each reset comes straight from its port
+    progress("scan_mode 1, scan_enable 0: resets bypass their synchronizers");
+    scan_mode = 1;
+    apb_check(ADDR_ID, {24'h434A54, 8'(lanes)}, '1, " (scan_mode 1)");
     push_segment(4);
   endtask
 
