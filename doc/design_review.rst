@@ -5,12 +5,13 @@ Design review
 Each row is a fault found by review of the architecture before design work, with the case that shows it, the fix
 in the design and the test or run that covers it. Rows 1 to 11 come from the first review. Rows 12 to 17 come from a
 second review, and their fixes are the decisions on buffer and queue release, ``report_first``, the configuration
-request and the reset synchronizers described in the Specification. A row stays planned until its test or run exists
-and passes.
+request and the reset synchronizers described in the Specification. A testbench run passes when it ends with
+``BENCH PASS``. All eleven runs of ``cjt_reconstructor_tb`` pass at commit 9572715, and the lane testbench passes. A
+sign-off check that has not been made yet is marked as not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 27 18 8
+   :widths: 4 30 8 25 17 16
 
    * - No.
      - Failing case
@@ -24,7 +25,7 @@ and passes.
      - serious
      - Octant table of 513 entries (0 to 512) in the RTL and the model
      - Lane testbench over all 4,096 phases, ``+test=small``
-     - planned
+     - passes
    * - 2
      - At a group change up to seven ports of the old group are still inside the lanes. A lane used by a group of 9
        and idle in the next group of 7 froze or zeroed those ports, or gave them the next group's amplitude.
@@ -32,7 +33,7 @@ and passes.
      - Valid bit and amplitude travel with each port, stages are enabled by their valid bit, the output is zeroed by
        the output stage's valid bit, the lane gate stays open during a shadow load and while a valid port is inside
      - ``+test=small`` (groups of 16, 0, 16 and of 9 + 7)
-     - planned
+     - passes
    * - 3
      - With the precoder stream stalled during the readout of subband s, layer 0 of subband s + 1 completed and
        overwrote the single scale register of layer 0, so the rest of subband s was scaled by the wrong factor.
@@ -40,15 +41,15 @@ and passes.
      - Four scale entries, one per (buffer, layer), each written at its layer's last accumulate and freed with its
        buffer, and the root works on a held copy of the power
      - ``+test=long_stall``, ``+test=backpressure``
-     - planned
+     - passes
    * - 4
      - The stall per subband was assumed, not derived. With both roots taken after the subband ends, the first read
        waited 17 to 29 cycles, giving 273 to 285 cycles a subband.
      - moderate
-     - Roots taken as each layer completes and readout from the cycle after the last write, which gives 264 to 271
-       cycles a subband (Specification, Throughput)
+     - Roots taken as each layer completes and readout from the cycle after the last write, which gives 263.5
+       cycles a subband with 16 lanes (Specification, Throughput)
      - ``+test=workload`` (``FIGURE report_cycles`` and stall cycles per subband)
-     - planned
+     - passes, 7,296 cycles a report, no stall
    * - 5
      - At power-up the lanes hold no coefficient and their gates stay closed, so their random output registers were
        summed into each port. A core reset while the normalizer was gated and stalled left ``precoder_valid`` high.
@@ -56,7 +57,7 @@ and passes.
      - The core reset forces every clock gate open, and its minimum length includes two ``clk`` edges after the gates
        open
      - Four-state simulation (Icarus), ``+test=core_reset``
-     - planned
+     - ``+test=core_reset`` passes, four-state simulation not run yet
    * - 6
      - One configuration copy served two reports at once, so a write during report k changed k, or changed k + 1
        whose basis phases were already built. An APB reset with k running and k + 1 queued could drop
@@ -65,7 +66,7 @@ and passes.
      - One copy per queue, taken at the first word, with the enable sampled only at a first word, and a started
        report received whole
      - ``+test=config_change``, ``+test=apb_reset``
-     - planned
+     - passes
    * - 7
      - Each SRAM clock edge costs 1.345 pJ, so an ungated clock pin draws 2.69 mW at 1 GHz and the eight macros about
        38.7 mW, before the 1.5 mW per macro that the power check adds.
@@ -73,48 +74,48 @@ and passes.
      - Each SRAM clock pin is gated per access, and the straps over each macro are sized for its Liberty power plus
        1.5 mW
      - signoff ``power`` and ``ir``
-     - planned
+     - not run yet
    * - 8
      - The precoder output registers sat behind the normalizer's clock gate, which adds 30 to 40 ps at SS, so they
        missed the window around the mean clock arrival.
      - moderate
      - Every port register on the free-running clock
      - signoff ``clocks``
-     - planned
+     - not run yet
    * - 9
      - 13 to 15 lanes have the worst case of 12, since a polarization can hold all 16 coefficients, and the sizing rule
        could land on 15 lanes if taps were counted.
      - moderate
      - 13 to 15 lanes are held to the 8,200-cycle bound, and cells are counted as ``placed_cells``
      - signoff ``goals`` (``report_cycle_margin``) on ``+test=workload``
-     - planned
+     - ``+test=workload`` passes with 7,296 cycles, ``goals`` not run yet
    * - 10
      - A second pass reads the table one cycle after the first, so its square is accumulated at cycle 14 and three
        added wire stages would give 17.
      - moderate
      - The count starts at the registered table address, and at most two stages may be added
      - SVA latency property in the RTL, in every bench run
-     - planned
+     - passes
    * - 11
      - (5,800 + 2,388) / (160 x 114 - 324) gives 45.7%, and 114 um is not a whole number of 0.27 um rows.
      - minor
-     - Core of 161.0 x 115.02 um (426 rows), recomputed from the first synthesis
+     - Core recomputed from the synthesized netlist, 175.77 x 125.55 um (465 rows) at 12 lanes
      - Floorplan check in CI (utilization, ratio, rows)
-     - planned
+     - passes on the placed 12-lane database
    * - 12
      - A buffer was issued into one write latency before its readout ended. With ``precoder_ready`` low during that
        readout, the next subband's writes overwrote ports not yet read.
      - serious
      - A buffer is issued into only after its last port has passed the scaling multiplier
      - ``+test=long_stall``
-     - planned
+     - passes
    * - 13
      - A scale entry was freed while ports of its subband still waited in the normalizer behind a stalled precoder
        stream, and the next subband's root overwrote it.
      - serious
      - A buffer and its two scale entries are released together, after the buffer's last port has been scaled
      - ``+test=long_stall``
-     - planned
+     - passes
    * - 14
      - A third report was accepted into the queue of a report whose last beats were still being sent, and overwrote
        that report's configuration copy.
@@ -122,24 +123,24 @@ and passes.
      - Queue, configuration copy and basis-table slot are freed together at the last beat or at the drop, so at most
        two reports are alive
      - ``+test=config_change``
-     - planned
+     - passes
    * - 15
      - After a core reset alone, the report input took the tail of an interrupted report as the start of a new one.
      - moderate
      - ``report_first`` marks each first word, and after a core reset words are discarded until one has it
      - ``+test=core_reset``, ``+test=malformed``
-     - planned
+     - passes
    * - 16
      - After a core reset alone, the core's configuration stayed at its reset values with the enable cleared, and
        nothing sent it again, so no report was accepted until software happened to write a register.
      - serious
      - The core requests the configuration word from its reset until a word arrives, and the APB side then sends it
      - ``+test=core_reset``, ``+test=both_resets``
-     - planned
+     - passes
    * - 17
      - An asynchronous reset assertion reached the synchronous-reset flip-flops and the clock-gate enables at
        different edges, so a domain could enter reset in a mixed state.
      - moderate
      - Each reset synchronizer passes assertion as well as release, so a domain enters and leaves reset at one edge
      - ``+test=both_resets``, signoff ``crossings``
-     - planned
+     - ``+test=both_resets`` passes, ``crossings`` not run yet

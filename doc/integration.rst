@@ -20,19 +20,21 @@ Clocks and resets
    * - ``clk``
      - 1.0 GHz core clock. Both instances can share it.
    * - ``apb_pclk``
-     - 100 MHz APB clock. The block assumes no phase relation to ``clk``.
+     - 100 MHz APB clock. The block assumes no phase relation to ``clk``, but ``clk`` must run at least about 4 times
+       as fast, because the core must see an APB reset before the APB domain does.
    * - ``rst_n``
      - Active-low core reset, which may be asserted asynchronously. Hold it low with ``clk`` running for at least
        its minimum length.
    * - ``apb_presetn``
-     - Active-low APB reset, which may be asserted asynchronously. Hold it low with ``apb_pclk`` running for at least
-       its minimum length.
+     - Active-low APB reset, which may be asserted asynchronously. Hold it low with ``apb_pclk`` and ``clk`` running
+       for at least its minimum length, since the core also takes it through its own synchronizer.
    * - ``scan_enable``, ``scan_mode``
      - Tie both to 0 in functional use. The tester sets both to 1 for scan shift.
 
-The minimum reset lengths and what each reset does alone are given in the Interface description, section Resets. At
-power-up, assert both resets with both clocks running. Later you can reset either domain alone while the other keeps
-working. Because the resets are synchronous inside the block, a reset has no effect while its clock is stopped.
+The minimum reset lengths (8 ``clk`` and 4 ``apb_pclk`` cycles) and what each reset does alone are given in the
+Interface description, section Resets. At power-up, assert both resets with both clocks running. Later you can reset
+either domain alone while the other keeps working. Because the resets are synchronous inside the block, a reset has no
+effect while its clock is stopped.
 
 
 Stream partners
@@ -68,12 +70,14 @@ driven by ``BUFx4_ASAP7_75t_L``. Both streams follow the valid and ready rules o
 Streams.
 
 The UCI decoder must mark each report with ``report_first`` on its first word and ``report_last`` on its last. It
-must be able to wait for a long time with a word presented, because ``report_ready`` stays low for a first word while both
-queues hold reports, while the enable is cleared and after a core reset until the configuration has arrived.
+must be able to wait for a long time with a word presented, because ``report_ready`` stays low for a first word while
+both queues hold reports, while the enable is cleared and after a reset until the configuration has arrived. Words that
+are discarded, or that belong to a report received while the enable is cleared, are taken at half rate.
 
 The weight loader receives 16 beats for each (subband, layer, TRP), with ``precoder_last`` on the final beat of each
 report. At a core reset of the block, ``precoder_valid`` can fall while a beat is presented, and the report in
-progress ends without ``precoder_last``. The weight loader should treat a core reset of the block as the end of that
+progress ends without ``precoder_last``. A beat presented when the reset begins can still be taken at its first
+edge. The weight loader should treat a core reset of the block as the end of that
 report.
 
 Each instance has a 4 KB APB window (``apb_paddr[11:0]``). ``apb_pprot`` is ignored. ``apb_irq`` is a registered
@@ -86,26 +90,38 @@ Scan
 Each instance has eight chains, seven on ``clk`` (``scan_in[6:0]``) and one on ``apb_pclk`` (``scan_in[7]``), shifted
 at 100 MHz with both clocks driven by the tester. The data inverts at each stage, because ASAP7's scan flip-flop has
 only an inverted output. In ``scan_mode`` the reset synchronizers are bypassed, so the tester controls the internal
-resets from ``rst_n`` and ``apb_presetn``. The chain lengths are known after scan insertion (not yet measured).
+resets from ``rst_n`` and ``apb_presetn``. The chains hold 6,069 flip-flops.
+
+=========  ==============  ==============
+Chain      Clock           Flip-flops
+=========  ==============  ==============
+0 to 5     ``clk``         850 each
+6          ``clk``         846
+7          ``apb_pclk``    123
+=========  ==============  ==============
+
+The lengths are those of the 12-lane placement and can change by a few flip-flops when the netlist changes.
 
 
 Placement and power
 ===================
 
-The core is 161.0 x 115.02 um (estimate, fixed at RTL freeze), and the die adds a margin that the floorplan sets. The
-pins of each edge are listed in the Specification, section Pins. An 18 x 18 um keep-out at the northeast corner is
-left for the die's process and thermal monitor, with no cells, pins or M1 to M7 routing of the block. Whether the
-LEF leaves M1 to M7 open there for the monitor's wiring is to be confirmed when the LEF is built.
+The die is 180.09 x 129.87 um, a core of 175.77 x 125.55 um with a margin of 2.16 um on each side, as built by the
+12-lane placement. The outline is fixed at RTL freeze, which has not been declared yet. The pins of each edge are
+listed in the Specification, section Pins. An 18 x 18 um keep-out at the northeast corner is left for the die's
+process and thermal monitor, with no cells, pins or M1 to M7 routing of the block. Whether the LEF leaves M1 to M7
+open there for the monitor's wiring is to be confirmed when the LEF is built.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no SoC signal may be routed across it. Place
 an instance in R0, MX, MY or R180, which keep the layer directions. Mirroring moves the pin edges and the keep-out
 with it, so choose the orientation that puts the report pins toward the UCI decoder and the precoder pins toward the
 weight loader.
 
-Feed VDD and VSS at both ends of each M9 strap, on the north and south edges. The block's static IR drop limit is 3%
-on each rail, measured from those strap ends. The drop in the SoC grid adds to it, so the SoC must hold its share of
-the total to the rest of the budget. The SRAM power figures behind the block's IR drop are estimates (see the
-Specification, section Power grid).
+Feed VDD and VSS at both ends of each M9 strap, on the north and south edges. The M9 straps are 1.6 um wide at a 10.8
+um pitch. The three straps in the columns of the keep-out end 1 um below it and can be fed from the south only. The
+block's static IR drop limit is 3% on each rail, measured from those strap ends. The drop in the SoC grid adds to it,
+so the SoC must hold its share of the total to the rest of the budget. The SRAM power figures behind the block's IR
+drop are estimates (see the Specification, section Power grid).
 
 
 Hand-off views

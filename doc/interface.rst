@@ -212,14 +212,17 @@ A report starts with a word that has ``report_first`` = 1 and ends with a word t
 can follow one another with or without idle cycles.
 
 A new report can start when three conditions hold: the core's configuration word has the enable set, a word has
-arrived since the last core reset, and a report queue is free. Inside a report, the queue of that report counts as
-free. While a new report cannot start, ``report_ready`` is 0 for a presented word with ``report_first`` = 1, and the
-word waits until a report can start.
+arrived since the last reset of either domain, and a report queue is free. Inside a report, the queue of that report
+counts as free. While a new report cannot start, ``report_ready`` is 0 for a presented word with ``report_first`` = 1,
+and the word waits until a report can start.
 
-A word without ``report_first`` is always accepted, though ``report_ready`` can be 0 for a cycle after the word is
-presented. Inside a report it is stored. Outside a report it is discarded and sets STATUS.discarded. The rules for
-malformed reports, including a ``report_first`` inside a report and a report without ``report_last``, are given in the
-Specification, section Malformed reports.
+A word without ``report_first`` is always accepted. Inside a report it is stored, and outside a report it is
+discarded and sets STATUS.discarded. While a new report can start, such words are accepted at full rate. While it
+cannot, ``report_ready`` rises only in the cycle after such a word is presented and falls after the word is taken, so
+discarded words, and the words of a report received while the enable is 0, are accepted at most every second cycle.
+Inside a report whose enable is 0, a word with ``report_first`` is held off like any other first word and does not
+interrupt the report until a report can start. The rules for malformed reports, including a ``report_first`` inside a
+report and a report without ``report_last``, are given in the Specification, section Malformed reports.
 
 Precoder stream
 ---------------
@@ -228,7 +231,8 @@ The block sends the beats of each well-formed report in the order given in the S
 and sets ``precoder_last`` on the final beat. Reports are sent in the order in which their first words were
 accepted. A malformed report sends no beat. A layer whose power is zero is sent as beats whose I and Q fields are 0,
 with their position fields as usual. The first beat of a report is sent only after the whole report has been received
-and checked.
+and checked. In the sustained run the first beat of the first report comes about 700 ``clk`` cycles after its last
+word.
 
 
 Registers
@@ -239,7 +243,7 @@ The registers are 32 bits wide, at word addresses, little endian.
 ======  ==============  ============  ==============
 Offset  Name            Access        Reset value
 ======  ==============  ============  ==============
-0x000   ID              RO            0x434A5410
+0x000   ID              RO            0x434A540C
 0x004   CTRL            RW            0x00000000
 0x008   CONFIG          RW            0x00131303
 0x00C   STATUS          RO, W1C       0x00000000
@@ -248,7 +252,7 @@ Offset  Name            Access        Reset value
 0x018   MALFORMED       RO            0x00000000
 ======  ==============  ============  ==============
 
-The reset value of ID is given for ``NUM_LANES`` = 16.
+The reset value of ID is given for ``NUM_LANES`` = 12, the lane count built.
 
 An access completes with ``apb_pready`` = 1 in its access phase, without wait states, except while the APB domain is
 in reset. ``apb_pstrb`` selects the bytes written on the RW registers and on the W1C bits of STATUS. Reserved bits
@@ -353,17 +357,20 @@ Configuration
 
 The core works on one configuration word of 14 bits: ``enable`` from CTRL, and ``num_trp_m1``, ``num_subbands`` and
 ``n3`` from CONFIG. The APB side sends the whole word to the core by a handshake. A transfer starts after the APB
-reset ends, after each write to CTRL or CONFIG, and whenever the core requests a word, which it does from the end of
-a core reset until a word has arrived. A write made while a transfer is in flight is sent by a further transfer once
+reset ends, after each write to CTRL or CONFIG, and whenever the core requests a word, which it does from a reset of
+either domain until a word has arrived. A write made while a transfer is in flight is sent by a further transfer once
 the first is complete. A register write never waits for the core.
 
 The core keeps the last word it has received. When the first word of a report is accepted, the core copies that word
 into the report's configuration copy, and the report is handled with that copy to its end. Later writes do not
 affect a report that has started, and two reports in the block can use different copies.
 
-CTRL and CONFIG read back the written values at once, and no register shows whether a word has reached the core. A
-word reaches the core at most 12 ``apb_pclk`` cycles after the write or request that started its transfer (placeholder,
-to be confirmed from the RTL). This is the transfer time used below.
+CTRL and CONFIG read back the written values at once, and no register shows whether a word has reached the core.
+When the handshake is idle, a write reaches the core at most 1 ``apb_pclk`` + 3 ``clk`` cycles after the cycle in
+which it completes. When a transfer has just started, the write waits for it, and the new word reaches the core at most
+6 ``apb_pclk`` + 9 ``clk`` cycles after the write (69 ns at the nominal clocks, and at most 63.7 ns in simulation of
+the register block). This longer figure is the transfer time used below. In the testbench the first report is
+accepted about 40 ``clk`` cycles after the write that sets the enable.
 
 To start the block, write CONFIG first and then set CTRL.enable. Because both travel in one word, the core cannot
 see the new enable together with the old CONFIG when you write them in this order. To change the configuration so
@@ -376,26 +383,35 @@ Events and counters
 
 The core passes four events to the APB domain: a report completed (its last beat accepted), a malformed report
 dropped, a zero-power layer and a discarded word. They are carried so that none is lost in normal operation, at any
-rate up to one of each kind per ``clk`` cycle. An event is seen in STATUS and the counters at most 12 ``apb_pclk``
-cycles after it occurs (placeholder, to be confirmed from the RTL). Within that time a read can return the value from
-before or after the event. For the same reason, STATUS.busy can fall before or after REPORTS counts the last report,
-so you should wait 12 ``apb_pclk`` cycles after busy reads 0 before you compare the counters. The counters and flags
-keep their values through a core reset.
+rate up to one of each kind per ``clk`` cycle. The core counts each kind until a transfer takes the counts, and the
+count saturates at 255, against at most about 66 events of one kind in a handshake round trip. An event is seen in
+STATUS and the counters at most 2 ``clk`` + 4 ``apb_pclk`` cycles after it occurs when no transfer is in flight, and
+at most 10 ``apb_pclk`` + 7 ``clk`` cycles (107 ns at the nominal clocks, and at most 98.5 ns in simulation of the
+register block) when one is. Within that time a read can return the value from before or after the event. For the
+same reason, STATUS.busy can fall before or after REPORTS counts the last report, so you should wait 12 ``apb_pclk``
+cycles after busy reads 0 before you compare the counters. The counters and flags keep their values through a core
+reset.
 
 
 Resets
 ======
 
 Both reset ports are active low and can be asserted at any time, asynchronously to their clocks. Each clock must run
-while its reset is asserted, because the resets are synchronous inside the block. A two-stage synchronizer passes
-both edges of each reset. The internal reset of a domain therefore begins at the second or third rising edge of its
-clock after the port falls, and ends at the second or third rising edge after the port rises. Until the internal reset
-begins, the domain works normally, and a word, a beat or an APB access can still complete. While it is asserted, the
-domain accepts nothing: ``report_ready`` and ``precoder_valid`` are 0 during the core reset, and ``apb_pready`` is 0
-during the APB reset. In ``scan_mode`` the synchronizers are bypassed and the internal resets follow the ports.
+while its reset is asserted, because the resets are synchronous inside the block. ``apb_presetn`` also goes through a
+synchronizer on ``clk``, where it clears the core's configuration word and pending events, so ``clk`` must run during
+an APB reset as well. A two-stage synchronizer passes both edges of each reset. The internal reset of a domain
+therefore begins at the second or third rising edge of its clock after the port falls, and ends at the second or
+third rising edge after the port rises. Until the internal reset begins, the domain works normally, and a word, a beat
+or an APB access can still complete. While it is asserted, the domain accepts nothing: ``report_ready`` is 0 from the
+first cycle of the core reset, ``precoder_valid`` is 0 from its first cycle too, and ``apb_pready`` is 0 during the
+APB reset. In ``scan_mode`` the synchronizers are bypassed and the internal resets follow the ports.
 
 Minimum lengths
 ---------------
+
+A port held low for N cycles gives an internal reset of at least N - 1 cycles, because the synchronizer can lose one
+edge. The logic of each domain needs two edges of internal reset, so it needs the port low for 3 cycles. The
+minimums below add margin to that.
 
 .. list-table::
    :header-rows: 1
@@ -403,52 +419,54 @@ Minimum lengths
 
    * - Reset
      - Minimum
-     - Derivation
+     - What it covers
    * - ``rst_n``
      - 8 ``clk`` cycles (8 ns)
-     - The internal reset lasts at least one cycle less than the port, because the port is sampled asynchronously.
-       It needs one edge to open the clock gates and two more edges for the registers behind them, so 7 edges leave
-       a margin of 4
+     - At the first edge of the internal reset every clock gate opens and every valid bit clears. At the second the
+       lane output registers, which take their value from the valid bit before them, clear. That is 3 cycles at the
+       port, and the other 5 are margin.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles (40 ns)
-     - The internal reset lasts at least 3 edges and needs one to clear the registers, which leaves a margin of 2
+     - The registers, the configuration sender and the event receiver clear in 3 cycles at the port, and the fourth is
+       margin. The core-side synchronizer of ``apb_presetn`` needs at most 4 ``clk`` cycles, which is far less.
 
-Both lengths are to be confirmed from the RTL. A reset shorter than its minimum has no defined outcome. Neither reset
-needs to cover the other domain, because the configuration handshake returns to idle after a reset of either side.
+A reset shorter than its minimum has no defined outcome. Neither reset needs to cover the other domain or a
+handshake, because each handshake returns to idle by itself after a reset of either side.
 
 Core reset alone
 ----------------
 
-- ``report_ready`` and ``precoder_valid`` are 0 during the internal reset.
-- A beat held on the precoder stream (``precoder_valid`` = 1 and ``precoder_ready`` = 0) is withdrawn:
-  ``precoder_valid`` falls with the reset and the beat is lost. This is the only allowed exception to the valid and
-  ready rules.
+- ``report_ready`` is 0 from the first cycle of the internal reset, so no word is accepted while it lasts.
+- A beat held on the precoder stream when the internal reset begins can still move at the first edge of the reset.
+  After that edge ``precoder_valid`` is 0 and a beat not taken is lost. This is the only allowed exception to the valid
+  and ready rules.
 - All reports in the core are abandoned, whether they are being received, queued or sent. None of their remaining
   beats are sent, and a report that was being sent ends without ``precoder_last``.
-- The registers keep their values, and STATUS.busy falls. Events that have not yet reached the APB domain when the
-  internal reset begins are lost, so REPORTS, MALFORMED and the flags can miss the events of the last cycles before
-  the reset.
+- The registers keep their values, and STATUS.busy falls. Events counted in the core and not yet in a transfer when
+  the internal reset begins are lost, so REPORTS, MALFORMED and the flags can miss the events of the last cycles
+  before the reset. A transfer already in flight is delivered.
 - After the internal reset ends, the core requests the configuration word. Until the word has arrived,
   ``report_ready`` is 0 for a word with ``report_first`` = 1 (see `Report stream`_).
 - Words without ``report_first`` are then discarded, each setting STATUS.discarded, until a word with
   ``report_first`` arrives and starts a new report. The tail of a report that the reset interrupted is discarded in
   this way.
-- A report presented in the first cycle after ``rst_n`` rises is accepted once the word has arrived, within the
-  transfer time after the end of the internal reset.
+- A report presented in the first cycle after ``rst_n`` rises is accepted once the word has arrived. In the testbench
+  that is 46 to 60 ``clk`` cycles after ``rst_n`` rises.
 
 APB reset alone
 ---------------
 
 - ``apb_pready`` is 0 during the internal reset. An access that starts in the first cycle after ``apb_presetn`` rises
-  sees wait states until the internal reset ends and then completes normally.
+  sees 1 or 2 wait states and then completes against the reset values. A read returns the reset value, and a write
+  takes effect.
 - Each register returns to its reset value, so the counters and flags are 0, the enable is 0 and ``apb_irq`` falls.
-- After the internal reset ends, the configuration word is sent again with the enable cleared. A report whose first
-  word the core accepts before the new configuration word arrives is received whole and finishes on its copy, as does any report
-  that had already started. After the word has arrived, no new report is accepted until you set the enable. Because
-  the core keeps its last word until then, the order of a report's first word and the APB reset is free within the
-  reset and the transfer time after it.
-- The core is not reset. An event that occurs during the APB reset, or whose transfer is in flight when it begins, is
-  either counted after the reset or lost.
+- The core drops its configuration word within 4 ``clk`` cycles after ``apb_presetn`` falls. A first word can still
+  be accepted up to the fifth ``clk`` edge after the fall, and after that no new report is accepted. Every report whose
+  first word was accepted is received whole and finishes on its copy.
+- After the internal reset ends, the configuration word is sent again with the enable cleared, so no new report is
+  accepted until you set the enable.
+- The core is not reset. Events are lost from the fall of ``apb_presetn`` until the APB domain's internal reset ends,
+  including those in a transfer when the reset begins.
 
 Both resets
 -----------
@@ -459,10 +477,13 @@ are released, and no report is accepted before it arrives.
 Reset during a configuration transfer
 -------------------------------------
 
-- A core reset during a transfer discards the word on the core side. The APB side completes the handshake, then sees
-  the core's request and sends the current register values again.
-- An APB reset during a transfer leaves the core with either the whole word of that transfer or its previous word,
-  never a mix of the two. The transfer after the APB reset then brings the reset values, with the enable cleared.
+- A core reset during a transfer discards the word on the core side, because the core acknowledges every request
+  while it is in reset. The core takes only a request that rises after its reset, and its request for a word makes
+  the APB side send the current register values again.
+- An APB reset during a transfer resets the core side within 4 ``clk`` cycles, before the APB side can change the word
+  that it holds, so the core never takes a mix of two words. It holds no word until the transfer after the APB reset
+  brings the reset values, with the enable cleared. This relies on ``clk`` running at least about 4 times as fast as
+  ``apb_pclk``.
 
 
 Concurrent requests
@@ -478,7 +499,7 @@ Concurrent requests
      - ``report_ready`` stays 0 until a queue is freed, which happens when the last beat of that queue's report is
        accepted or when the report is dropped as malformed. The word is accepted in a later cycle, and how many
        cycles later is free.
-   * - A first word while the enable is 0, or before a word has arrived after a core reset
+   * - A first word while the enable is 0, or before a word has arrived after a reset of either domain
      - ``report_ready`` stays 0 until the core holds a word with the enable set.
    * - A register write while the core copies the configuration for a new report
      - The copy takes the last word that has completed its transfer. A write whose transfer has not completed is seen
@@ -489,7 +510,7 @@ Concurrent requests
    * - A write of 1 to a W1C bit of STATUS in the cycle in which an event sets that bit
      - The event wins, and the bit stays 1.
    * - An APB access in the first cycle after ``apb_presetn`` rises
-     - Wait states until the internal reset ends, then the access completes normally.
+     - One or two wait states, then the access completes against the reset values.
    * - An APB access between the fall of ``apb_presetn`` and the start of the internal reset
      - The access completes normally, and the reset then clears its effect.
    * - A word with ``report_first`` inside a report
@@ -497,12 +518,16 @@ Concurrent requests
        starts a new report in the same queue. While the enable is cleared, ``report_ready`` stays 0 for the word, and
        the interrupted report is dropped when the word is accepted after the enable is set.
    * - A core reset while a beat is held on the precoder stream
-     - ``precoder_valid`` falls with the reset and the beat is lost (see `Core reset alone`_).
+     - A beat that has not moved before the internal reset begins is lost, because ``precoder_valid`` falls in the
+       first cycle of the internal reset (see `Core reset alone`_).
+   * - A first word in the cycles after ``apb_presetn`` falls
+     - It is accepted up to the fifth ``clk`` edge after the fall and is then received whole. Which of these cycles
+       is the last is free.
    * - A core reset while a word is held on the report stream
      - The word is not taken during the reset. After it, the word starts a report if it has ``report_first``, and is
        discarded otherwise.
    * - An event in the last cycles before a core reset
-     - It is lost if it has not reached the APB domain when the internal reset begins.
+     - It is lost if no transfer has taken it when the internal reset begins.
    * - A register read while an event updates that register
      - The read returns the value from before or after the event, and either is allowed.
    * - The last beat of a report and a waiting first word in the same cycle

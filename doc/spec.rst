@@ -5,8 +5,8 @@ Specification
 The CJT reconstructor (``cjt_reconstructor``) turns one UE's multi-TRP Type II CSI report into one precoder for
 coherent joint transmission, concatenated over the TRPs and normalized jointly across them. A report covers up to
 four TRPs of 32 ports (N1 = N2 = 4, O1 = O2 = 4), up to two layers and up to 19 subbands. The block is hardened flat
-on ASAP7 at 1.0 GHz as one level, with about 51,000 placed cells (estimate) and eight SRAM macros. The SoC carries two
-instances, one for each cell group.
+on ASAP7 at 1.0 GHz as one level, with 12 term lanes and eight SRAM macros. It was sized for about 51,000 placed cells,
+and the trial placement of the 12-lane design has 53,640. The SoC carries two instances, one for each cell group.
 
 The ports, registers and everything else that can be seen from outside the block are given in the Interface
 description. This document describes how the block produces them.
@@ -18,67 +18,76 @@ Data flow
 A report arrives as 64-bit words on the report stream from the UCI decoder and is stored whole in one of two report
 queues. While one report is processed, the next one fills the other queue. The unpacker parses and checks the stored
 report, expands its amplitude and phase codes, and loads the coefficients of one (TRP, layer, polarization) group at
-a time into the term lanes. The basis builder writes the frequency-basis phases of each (TRP, layer, subband) into
-that TRP's basis table before the lanes need them.
+a time into the term lanes. The basis builder writes the frequency-basis phases of every (TRP, layer, subband) of the
+report into that TRP's basis table while the report is parsed.
 
 The lanes produce one port per cycle. Each lane holds one nonzero coefficient and forms its term for the current
 port, and the reduction tree sums the terms of all lanes into the port's 16-bit I/Q value. The port is written to the
 current subband buffer, and its squared magnitude is added to the power of the current (subband, layer). When a
-subband is complete, the normalizer takes the reciprocal square root of each layer's power, reads the buffer back,
-scales each port to 12-bit I/Q and sends two ports per beat on the precoder stream to the weight loader. The two
-subband buffers alternate, so the lanes fill one subband while the normalizer reads out the previous one.
+layer's power is complete, the normalizer takes its reciprocal square root. When a subband is complete, the
+normalizer reads the buffer back, scales each port to 12-bit I/Q and sends two ports per beat on the precoder stream
+to the weight loader. The two subband buffers alternate, so the lanes fill one subband while the normalizer reads out
+the previous one.
 
 Ports are issued in this order, from the outer to the inner loop: subband, layer, TRP, polarization and port within
-the polarization (16). With 16 lanes a (TRP, layer, polarization) group therefore lasts 16 cycles.
+the polarization (16). A (TRP, layer, polarization) group therefore lasts 16 cycles, or 32 when it needs two passes.
 
-The lane count is the parameter ``NUM_LANES``. Its default is 16, and 12 to 16 are accepted. After the first
-synthesis it is set to the value that brings the placed cell count nearest 51,000, counted as signoff's
-``placed_cells`` (taps, fill and decap are not counted). The logic is about 43,000 cells at 16 lanes, and buffering,
-clock tree and hold repair add about 15% (estimates). Below 16 lanes one polarization can still hold all 16
-coefficients of a TRP and layer, so 13 to 15 lanes have the same worst case as 12 and are held to the 12-lane cycle
-bound.
+The lane count is the parameter ``NUM_LANES``, and 12 to 16 are accepted. It was set from the first synthesis to the
+value that brings the placed cell count nearest 51,000, counted as signoff's ``placed_cells`` (taps, fill and decap
+are not counted). The synthesized netlist had 61,571 cells at 16 lanes, 57,332 at 14 and 52,952 at 12, and placement
+adds buffers to each, so ``NUM_LANES`` is 12. Below 16 lanes one polarization can still hold all 16 coefficients of a
+TRP and layer, so 13 to 15 lanes would have the same worst case as 12 and are held to the 12-lane cycle bound.
 
 
 Units
 =====
 
+The cell counts are those of the synthesized 12-lane netlist before scan replacement (the synthesis stage of
+``make place`` at commit f60828a, 53,194 cells in all). The phase broadcast, the lanes, the tree and the accumulator
+form one unit, ``cjt_datapath``, in that count.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 20 62 18
 
    * - Unit
      - Function
-     - Cells (16 lanes, estimate)
+     - Cells
    * - Report queue
      - Input register, framing, word count, two 128 x 64 1R1W queues used in turn
-     - 700
+     - 765
    * - Unpacker
-     - Field extraction, checks, amplitude and phase expansion, TRP parameters, lane loading
-     - 3,500
+     - Field extraction, checks, amplitude and phase expansion, coefficient store, lane loading
+     - 4,547
    * - Basis builder
      - Basis phases of each TRP, layer, subband and basis index into the TRP's basis table
-     - 2,000
+     - 2,252
    * - Phase broadcast
-     - Registered 4:1 table select and two register levels to the lanes
-     - 500
-   * - Term lane (``NUM_LANES``)
+     - Registered 4:1 table select and a register in each lane quadrant
+     - 35,235 (datapath)
+   * - Term lanes (12)
      - Spatial phase, phase sum, 10-bit sine and cosine, amplitude multiply
-     - 1,550 each
+     -
    * - Reduction tree
      - Quadrant sums, central sum, second-pass add, rounding to 16-bit I/Q
-     - 3,200
+     -
    * - Power accumulator
-     - Squared magnitude and one-cycle 40-bit accumulator for each layer
-     - 1,800
+     - Squared magnitude and one-cycle 40-bit accumulator
+     -
    * - Normalizer
      - Reciprocal square root, scale entries, readout, scaling, rounding and saturation, output packing, skid buffer
-     - 4,500
+     - 9,120
    * - Sequencer
      - Loop counters, lane passes, buffer alternation, stalls
-     - 800
+     - 380
    * - APB registers
      - APB4 slave, registers, configuration transfer, event crossings, interrupt
-     - 1,500
+     - 1,054
+   * - Reset synchronizers
+     - One for each reset port in its own domain
+     - 14
+
+A lane costs about 2,200 cells, and the normalizer is about twice the size that was planned.
 
 Report queue
 ------------
@@ -89,96 +98,125 @@ their words and writes each report into one of two 128 x 64 queues. The longest 
 word received by the core is copied into the configuration copy of that report's queue, and the units work on that
 copy while they handle the report.
 
+``report_ready`` comes from a register and is forced to 0 while ``core_rst`` is asserted, so no word is accepted in
+the first cycle of a reset either. When no report can start (the enable is 0, no configuration word has arrived, or
+both queues are busy), the ready register is set only for a presented word without ``report_first``, one cycle after
+it is presented. Discarded words, and words of a report received in that state, are therefore taken at half rate, and
+a first word, including one that interrupts a report, waits until a report can start.
+
 The queue of a report, its configuration copy and its slot in the basis tables are freed together when the report's
 last output beat is accepted, or when the report is dropped as malformed. At most two reports are alive, one in each
-queue, and the queue index is the report's slot in the basis tables. A report is written completely before the
-unpacker reads it, so no queue word is read and written in the same cycle.
+queue, and the queue index is the report's slot in the basis tables. A report is offered to the unpacker only when it
+is complete, and reports are offered in the order in which they were completed.
 
 Unpacker
 --------
 
 The unpacker reads a complete report from its queue, extracts the fields of `Report format`_ and applies the checks
-of `Malformed reports`_. A malformed report is dropped before any of its beats is sent. The unpacker expands the
-amplitude codes through a 128-entry table and the phase codes to 12-bit phases, and keeps each TRP's offsets, beams
-and basis indices for the basis builder and the lanes.
+of `Malformed reports`_. A report longer than 24 words is dropped at its first check, before any field is read. A
+malformed report is dropped before any of its beats is sent. The unpacker expands the amplitude codes through a
+128-entry table and the phase codes to 12-bit phases, and passes each TRP's offsets and basis indices to the basis
+builder.
 
-For each group it loads the lanes' shadow coefficients, two a cycle, while the previous group runs. Coefficient j of a
-group goes to lane j on the first pass when j < ``NUM_LANES``, and otherwise to lane j -
-``NUM_LANES`` on the second pass. A load waits until the lanes report that the shadow is free, which is when no swap is
-in flight.
+The expanded coefficients are written back into the upper words of the report's own queue (see `Memories`_). The
+input side never writes a queue whose report is complete, so the unpacker is the only writer of those words. The
+parse of a full report takes about 350 cycles, and the first port is issued about 370 cycles after the report's last
+word has arrived (``+test=workload``). In back-to-back operation this time is hidden behind the previous report.
+
+For each group the lane loader reads the TRP word and the coefficient words and loads the lanes' shadow coefficients,
+two a cycle, while the previous group runs. Coefficient j of a group goes to lane j on the first pass when j <
+``NUM_LANES``, and otherwise to lane j - ``NUM_LANES`` on the second pass. A load waits until the previous group has
+been taken by the sequencer and the lanes report that the shadow is free, which is when no swap is in flight. A group
+of 16 coefficients is loaded within the 16 cycles of the group before it.
 
 Basis builder
 -------------
 
 For each TRP n, layer v, subband t and basis index f, the builder computes the basis phase B(n, v, t, f) of
 `Phases`_ and writes the four phases of (n, v, t) as one word into TRP n's table, at address {slot, layer, subband}.
-It writes a report's entries in subband order and must stay at least one subband ahead of the lanes, which is T x L
-words in each subband time (about 264 cycles). The sequencer issues no port whose entry has not been written, so no
-entry is read in the cycle in which it is written.
+For each (TRP, layer) it divides 4096 (k\ :sub:`f` + d\ :sub:`n`) by N3 for all four basis indices in 18 cycles and
+then writes one subband a cycle, stepping quotient and remainder. The unpacker does not offer a report to the lane
+loader until the builder has written all of its entries, so every entry is written before its first read. The
+builder writes the slot of one report while the lanes read the other slot.
 
 Phase broadcast
 ---------------
 
-Only the current TRP's table is read. A registered 4:1 select beside the tables picks that table's word, and two
-register levels carry the 48-bit word to the four lane quadrants. Each lane takes the phase of its basis index f.
+Only the current TRP's table is read. A registered 4:1 select beside the tables picks that table's word, and a
+register in each of the four lane quadrants takes the 48-bit word from there. The four quadrant registers are kept
+apart in synthesis. Each lane takes the phase of its own basis index f.
 
 Term lane
 ---------
 
 A lane holds an active and a shadow coefficient, each with a valid bit, an 8-bit amplitude, a 4-bit phase code, the
-beam (l and m, 4 bits each) and the 2-bit basis index f. With fewer than 16 lanes it holds one coefficient for each
-pass. At a group change the shadow becomes active while up to seven ports of the old group are still inside the lane.
-To keep those ports correct, the valid bit and the amplitude travel down the lane with each port, each stage is
-enabled by the valid bit it holds, and the output is zero when the valid bit of the output stage is clear.
+beam (l and m, 4 bits each) and the 2-bit basis index f. Lanes 0 to 15 - ``NUM_LANES`` (0 to 3 with 12 lanes) also hold
+an active and a shadow coefficient for the second pass.
+
+The first port of each group is marked as a swap. In its phase sum (cycle 3) it reads the shadow directly, and the
+shadow is copied to the active coefficient at the end of that cycle, so later ports read the active copy. The ports of
+the old group that are still in the lane (stages 4 to 7) carry their own valid bit and amplitude, each stage is
+clocked only for a valid port, and the output is zero when no valid port leaves the lane.
 
 For port (n1, n2) the lane forms the spatial phase, adds the coefficient phase and the basis phase of its f, and
-looks up the sine and cosine in the octant table of `Sine and cosine`_. The table has 513 entries of 18 bits (the
-sine and cosine of angles 0 to 512, a 9-bit magnitude each). Entry 512 (45 degrees) is needed because the odd octants
-fold to 512 - r. The amplitude multiply gives 18-bit signed I and Q.
-
-The lane's clock gate is open while a shadow load is under way, while any stage holds a valid port, and during reset.
+looks up the sine and cosine in the octant table of `Sine and cosine`_. Only the top four bits of the phase sum take
+part in the addition, because the spatial and coefficient phases are whole sixteenths of a turn. The table has 513
+entries of 18 bits (the sine and cosine of angles 0 to 512, a 9-bit magnitude each). Entry 512 (45 degrees) is needed
+because the odd octants fold to 512 - r. The amplitude multiply forms an unsigned 17-bit product in carry-save form,
+and the carry-propagate add follows in the next cycle. A negative term leaves the lane as the ones' complement of its
+magnitude together with a negative bit (18 bits and 1 bit each for I and Q), and the quadrant adder adds the bit.
 
 Reduction tree and power accumulator
 ------------------------------------
 
-Each quadrant adds the terms of its lanes and registers the sum in the quadrant, which turns the 36 bits from each
-lane into four 40-bit buses into the center. A carry-save sum and a carry-propagate add give the 22-bit port sums.
-Below 16 lanes the second pass is added to the first, and the result is rounded to 16-bit I/Q and registered for the
-subband-buffer write.
+Each quadrant adds the terms and negative bits of its lanes (lanes j, j + 4, j + 8 and j + 12 in quadrant j), and
+quadrant 0 adds the rounding constant 32 on the first pass of a port. The carry-propagate add of each quadrant is
+split at bit 10, and the carry out of the lower part is sent on with the sum. Each quadrant therefore drives a 42-bit
+bus to the center (20 bits and a carry for each of I and Q). The center compresses the four quadrants and their
+carries in carry-save form and registers the result. For a two-pass port the registered first pass is compressed
+together with the second pass in the next cycle. The carry-propagate add then gives the 22-bit sums, and bits 21 to 6
+are the rounded 16-bit port, which is registered for the subband-buffer write.
 
-The squares and their sum take two cycles. The 40-bit accumulator adds one square per cycle, with its input and output
-registered and one 40-bit adder on its feedback path. When the last port of a (subband, layer) is accumulated, the
-power is passed to the normalizer and held until the next layer completes, and the accumulator starts again from the
-next port.
+The squares are compressed in carry-save form in one cycle, and their sum is added in the next. The 40-bit
+accumulator adds one square per cycle, with its input and output registered and one 40-bit adder on its feedback
+path. The first port of a (subband, layer) starts the accumulator from zero. When the last port is accumulated, the
+power is copied to a held register for the normalizer, so the accumulator can start the next layer at once.
 
 Normalizer
 ----------
 
-The normalizer has four scale entries, one for each (subband buffer, layer). Each holds the mantissa Y, the shift sh
-and a zero flag. The reciprocal square root of a layer starts as soon as its power arrives, from a held copy of the
-power, and uses a 48-entry seed table and two Newton steps on one shared multiplier. Layer 0's power is final 128 ports
-before the end of its subband, and layer 1's root finishes while layer 0 is read out.
+The normalizer has four scale entries, one for each (subband buffer, layer). Each holds the mantissa Y and the shift
+sh. The reciprocal square root of a layer starts in the cycle in which its power arrives (``power_valid``). It uses a
+48-entry seed table and two Newton steps on one shared two-stage multiplier, takes 21 cycles, and its scale entry can
+be used 22 cycles after ``power_valid``. A zero power gives a root of 0, so every port of that layer is sent as 0.
 
-The readout of a subband starts in the cycle after the subband's last write lands in its buffer, because both scales
-are ready by then. It reads one 32-bit port per cycle, multiplies I and Q by the layer's Y, rounds and saturates to 12
-bits, packs two ports per beat with their position, and passes the beats through a skid buffer to the output
-registers. A buffer and its two scale entries are released together when the buffer's last port has passed the
-scaling multiplier. A long stall on the precoder stream therefore cannot mix the scales of two subbands.
+The readout of a buffer starts in the cycle after the subband's last write lands, if the entry of layer 0 is ready.
+In a full subband it always is, because layer 0 completes 128 ports before the end of the subband. The reads of layer
+1 wait for their own entry in the same way. The readout reads one 32-bit port per cycle, multiplies I and Q by the
+layer's Y, shifts, rounds and saturates to 12 bits, packs two ports per beat with their position and sends the beats
+through a skid buffer to the output registers. The first beat of a subband is on ``precoder_valid`` 8 cycles after
+its first read. While the skid buffer is full, the whole readout holds.
+
+A buffer and its two scale entries are released together in the cycle after the buffer's last port has entered the
+product register, which is 4 cycles after its last read when the readout does not hold. A long stall on the precoder
+stream therefore cannot mix the scales of two subbands. The report's completion (``report_done``) is registered in
+the cycle after its last beat is accepted.
 
 Sequencer
 ---------
 
 The sequencer runs the loop counters in issue order, issues each port with its table address and lane control, and
-issues a second pass when the port's polarization holds more nonzero coefficients than there are lanes. It marks the
-first port of each group so that the lanes swap in their shadow coefficients. It waits for three things: a free
-subband buffer, a loaded shadow, and the basis entries of the subband. It also tells the normalizer which buffer,
-subband, TRP count, layer count and report slot each subband uses.
+issues a second pass in the next cycle when the port's polarization holds more nonzero coefficients than there are
+lanes. It marks the first port of each group as a swap. A group starts when the lane loader offers it and, at the
+start of a subband, when the next subband buffer is free. It also tells the normalizer which buffer, subband, TRP
+count, layer count and report slot each subband uses.
 
 APB registers
 -------------
 
 The APB4 slave holds the registers of the Interface description. It sends the configuration word to the core, takes
-the status events from the core into the APB domain and drives ``apb_irq``.
+the status events from the core into the APB domain and drives ``apb_irq``. The crossings are described in
+`Crossings`_.
 
 
 Report format
@@ -378,8 +416,8 @@ followed by two Newton steps, each
    t3 = 196608 - t2                              0 when t2 > 196608
    Y  = min((Y * t3) >> 17, 262143)
 
-The scale entry is (Y, sh, zero flag). For P = 0 the zero flag is set, each port of that (subband, layer) is sent as
-0, and STATUS.zero_power is set.
+The scale entry is (Y, sh). For P = 0 the root is 0, so each port of that (subband, layer) is sent as 0, and
+STATUS.zero_power is set.
 
 Output ports
 ------------
@@ -458,7 +496,8 @@ Pipeline
 ========
 
 The basis table is read for each issued port, so the latency bound holds for each port. The sequencer registers the
-table address together with the port index and the lane control in cycle 0.
+table address together with the port index and the lane control in cycle 0. A stage registers its result at the end
+of its cycle, and the pipeline from cycle 0 to cycle 13 never holds.
 
 .. list-table::
    :header-rows: 1
@@ -469,33 +508,42 @@ table address together with the port index and the lane control in cycle 0.
    * - 0
      - Basis-table address and read enable registered (only the current TRP's table is read)
    * - 1
-     - SRAM read (218 ps at typical), 4:1 table select, phase register beside the tables
+     - SRAM read (218 ps at typical), 4:1 table select, phase word registered beside the tables
    * - 2
-     - Broadcast register in each lane quadrant
+     - Phase word registered in each lane quadrant
    * - 3
-     - Lane phase sum
+     - Lane phase sum. A swap-marked port reads the shadow, and the shadow is copied to the active coefficient at the
+       end of the cycle
    * - 4
      - Octant fold and table lookup
    * - 5
-     - Sign restore, 10-bit sine and cosine registered
-   * - 6 to 7
-     - Amplitude multiply, lane output register
+     - Exchange of sine and cosine, signs restored
+   * - 6
+     - Amplitude multiply, carry-save product registered
+   * - 7
+     - Carry-propagate add, lane term registered in ones' complement with its negative bit
    * - 8
-     - Quadrant sum of the quadrant's lanes, registered in the quadrant
+     - Quadrant sum with the negative bits (and the rounding constant in quadrant 0), add split at bit 10
    * - 9
-     - Central carry-save sum
+     - Central carry-save sum, with the held first pass of a two-pass port
    * - 10
-     - Carry-propagate add, second-pass add, rounding, subband-buffer write register
-   * - 11 to 12
-     - Squares and their sum
+     - Carry-propagate add, 6 bits dropped, port registered for the subband-buffer write
+   * - 11
+     - Subband-buffer write, which lands at the end of the cycle, and the squares in carry-save form
+   * - 12
+     - Sum of the two squares
    * - 13
      - 40-bit accumulate, a single cycle including its feedback
+   * - 14
+     - ``power_valid`` pulses after the last port of a (subband, layer)
 
-At most 16 cycles may pass from a port's basis-table read to its squared magnitude in the accumulator.
-The count starts in the cycle in which the table address is registered (cycle 0) and ends in the cycle in which the
-accumulator register takes the port's square (cycle 13). A two-pass port counts from its first pass and takes 14
-cycles. At most two wire stages can therefore be added, and none below 16 lanes without a new count. The bound is
-asserted in the RTL by an SVA property, which checks the count and leaves the stage assignment free.
+At most 16 cycles may pass from a port's basis-table read to its squared magnitude in the accumulator. The count
+starts in the cycle in which the table address is registered (cycle 0) and ends in the cycle in which the accumulator
+register takes the port's square (cycle 13). A two-pass port counts from its first pass, and its second pass is
+issued one cycle later, so it is accumulated in cycle 14 and its ``power_valid`` pulses in cycle 15. At most two
+stages can therefore be added. The RTL asserts the bound (``a_port_latency`` in ``cjt_reconstructor``) from the first
+pass of the last port of each (subband, layer) to its ``power_valid``, which must come by cycle 17. Because the
+pipeline never holds, that port stands for every port.
 
 
 Throughput
@@ -506,40 +554,50 @@ A full report has 4 TRPs x 2 layers x 32 ports x 19 subbands = 4,864 ports, whic
 256 cycles.
 
 A subband buffer is issued into only after its previous contents have been read out completely, so that a stall on
-the precoder stream cannot let a write overtake a read. Each buffer is busy for the following time in turn:
+the precoder stream cannot let a write overtake a read. From the first issue into a buffer (cycle 0) the buffer is
+busy as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Step
-     - Cycles (16 lanes)
+     - 16 lanes
+     - 12 lanes, worst case
    * - Issue of one subband
-     - 256
-   * - Last issue to last write in the buffer
-     - about 11
+     - 0 to 255
+     - 0 to 383
+   * - Last write lands
+     - end of 266
+     - end of 394
    * - Readout
-     - 256
-   * - Read, scaling multiply and release of the buffer
-     - about 5 to 19
-   * - Total for two subbands
-     - about 528 to 542
+     - 267 to 522
+     - 395 to 650
+   * - Buffer free
+     - 526
+     - 654
+   * - Next issue into the buffer
+     - 527
+     - 655
 
-Two subbands share that time, because the other buffer is filled meanwhile. A subband therefore takes about 264 to
-271 cycles, and a report about 19 x 271 = 5,149 cycles plus up to about 150 cycles of start and drain, which is about
-5,300 cycles against the limit of 6,400. The start-up work of a report (queue fill, checks, first group, first basis
-entries) overlaps the previous report, because the next report fills the other queue.
+Two subbands share each buffer cycle, because the other buffer is filled meanwhile. With 16 lanes a buffer returns
+after 527 cycles, so a subband takes 263.5 cycles on average and the lanes wait 15 cycles before every second
+subband. The sustained run measured 5,014 cycles a report, with 0 to 15 stall cycles a subband and 7.4 on average
+(``+test=workload`` on the 16-lane RTL of commit e822340), against the limit of 6,400.
 
 With 12 lanes the worst case puts all 16 coefficients of each TRP and layer in one polarization, so half of the ports
-take two passes and a subband takes 8 x (16 x 2 + 16) = 384 issue cycles. A buffer is then busy for about 384 + 11 +
-256 + 19 = 670 cycles of the 768 that two subbands take, so the readout never holds the lanes. A report takes about
-19 x 384 + 150 = 7,450 cycles against the limit of 8,200. The same figures and the same limit hold for 13 to 15 lanes.
+take two passes and a subband takes 8 x (16 x 2 + 16) = 384 issue cycles. A buffer returns after 655 of the 768
+cycles that two subbands take, so the readout never holds the lanes and a report takes 19 x 384 = 7,296 cycles. The
+sustained run measured exactly that, 7,296 cycles against the limit of 8,200, with no stall cycle in any of its 75
+subbands (``+test=workload``, all eleven runs passing at commit 9572715). The same limit holds for 13 to 15 lanes.
+
+The start-up work of a report (queue fill, checks, basis entries, first group) overlaps the previous report, because
+the next report fills the other queue and is parsed while the previous one is issued.
 
 The throughput figure is the largest interval, in core cycles, between the last output beats of consecutive reports
-in the sustained testbench run (``+test=workload``). That run sends at least four full reports back to back with the
-precoder stream always ready and 16 nonzero coefficients per TRP and layer, one of them with all 16 in one
-polarization. It prints the figure as ``FIGURE report_cycles N``, together with the lane count and the stall cycles
-of each subband.
+in the sustained testbench run (``+test=workload``). That run sends four full reports back to back with the precoder
+stream always ready and 16 nonzero coefficients per TRP and layer, one of them with all 16 in one polarization. It
+prints the figure as ``FIGURE report_cycles N``, together with the lane count and the stall cycles of each subband.
 
 
 Memories
@@ -560,7 +618,7 @@ Memories
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 1R1W
-     - Word of the report, one report per queue
+     - One report and its expanded coefficients, see below
    * - Basis table
      - 4, one per TRP
      - ``fakeregfile_128x64``
@@ -574,17 +632,41 @@ Memories
      - single port
      - {layer, TRP, port}, I in bits 15:0, Q in bits 31:16
 
+A report queue holds the report's words from address 0 and, once it is parsed, the unpacker's expanded form in its
+upper words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Address
+     - Written by
+     - Contents
+   * - 0 to 23
+     - report input
+     - Report words in arrival order (a longer report fills up to 127 and is dropped)
+   * - 24 + n
+     - unpacker
+     - TRP n: the four beams (l, m) in bits 31:0, and the coefficient counts of (layer, polarization) 0 to 3,
+       5 bits each, in bits 51:32
+   * - 64 + {n, v, pol, word}
+     - unpacker
+     - Four coefficients of TRP n, layer v and polarization pol, 16 bits each as {amplitude 8, phase code 4, beam 2,
+       f 2}, coefficient 4 x word + k in bits 16k + 15 to 16k
+
 Each macro sits behind a wrapper with the kit's pin names (``cjt_regfile_128x64`` and ``cjt_subband_ram``). The
 wrapper drives each macro clock pin through a clock gate, enabled only on an access of that port, because the
 Liberty views charge 1.345 pJ on each clock edge (2.69 mW for each clock pin at 1 GHz if it ran freely). Read data
 is registered by the macro at the rising edge of the read clock when the read is enabled, appears in the next cycle
-and holds until the next read.
+and holds until the next read. A subband buffer is written by the tree and read by the normalizer. The two never
+access the same buffer in one cycle, because a buffer is read only after its last write and written again only after
+its last read.
 
-The kit ships no usable simulation model for these macros, so the project provides models named and pinned as the kit's
-macros. A write stores the data under the bit mask (``fakeregfile``) or whole (``fakeram7``), and the memories start
-unknown in simulation. The Liberty views are typical only, so the macros carry the 10% derate of the typical view at
-all corners, and the figures that rest on them are estimates. All macro pins are on one long edge, on M4, and the
-macros obstruct M1 to M4. In R0 the pins face west. Only R0 and MY are used, to keep M4 horizontal.
+The kit ships no usable simulation model for these macros, so the project provides models named and pinned as the
+kit's macros. A write stores the data under the bit mask (``fakeregfile``) or whole (``fakeram7``), and the memories
+start unknown in simulation. The Liberty views are typical only, so the macros carry the 10% derate of the typical
+view at all corners, and the figures that rest on them are estimates. All macro pins are on one long edge, on M4, and
+the macros obstruct M1 to M4. In R0 the pins face west. Only R0 and MY are used, to keep M4 horizontal.
 
 
 Clocks, resets and modes
@@ -615,39 +697,79 @@ Clocks
      - Both ports are driven by the tester
 
 Clock gating uses the kit's integrated clock gate (``ICGx1_ASAP7_75t_L``) behind the wrapper ``cjt_clock_gate``,
-whose test enable is ``scan_enable``. Gates are placed on each lane, the unpacker, the basis builder, the normalizer
-and each SRAM clock pin. The port registers (the report input register and ``report_ready``, the precoder data, valid
-and last, and the output skid buffer) are on the free-running clock, so that they are clocked near the mean arrival
-of the tree.
+whose test enable is ``scan_enable``. The netlist has 106 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Unit
+     - Gates
+     - Open for
+   * - Each term lane
+     - 7
+     - A load into the shadow, a swap into the active copy, and a valid port entering each of stages 3 to 7 (the
+       output stage also for the cycle after, to clear)
+   * - Lanes 0 to 3
+     - 1 more
+     - A load into the second-pass shadow
+   * - Normalizer
+     - 2
+     - The root and scale entries while a root is taken, and the readout while it holds a port and is not held
+   * - Unpacker, basis builder
+     - 1 each
+     - While the unit has work
+   * - SRAM clock pins
+     - 14
+     - Each access of that port (two pins on each register file, one on each subband buffer)
+
+The valid bits of the lanes, the buffer state and the port registers (the report input register and
+``report_ready``, the precoder data, valid and last, and the output skid buffer) are on the free-running clock, so
+that the port registers are clocked near the mean arrival of the tree. ``core_rst`` is ORed into the enable of every
+gate in front of a register, so that each register sees its synchronous reset.
 
 Crossings
 ---------
 
 A crossing between ``clk`` and ``apb_pclk`` is either a two-stage synchronizer (``cjt_sync``) on a level that is
-stable for many destination cycles, or a four-phase request and acknowledge handshake with a held data register.
+stable for many destination cycles, or a four-phase request and acknowledge handshake (``cjt_handshake_crossing``)
+whose data is held by the source until the acknowledge returns.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 58
+   :widths: 22 14 64
 
    * - Signal
      - Direction
      - Scheme
    * - Configuration word
      - APB to core
-     - Four-phase handshake requested by the APB side, data held until it is acknowledged
-   * - Configuration request
+     - Handshake requested by the APB side after its reset, after a write to CTRL or CONFIG, and while the core has
+       no word (``cjt_config_crossing``)
+   * - Configuration valid
      - core to APB
-     - Level from the core's reset until a word has arrived, synchronized
+     - ``cfg_valid`` level, synchronized. It is 0 from a reset of either domain until a word has arrived
    * - Status events
      - core to APB
-     - Pending events carried by a handshake, so that none is lost in normal operation
+     - Pending counts and flags in the core, carried by a handshake (``cjt_event_crossing``)
    * - Busy
      - core to APB
-     - Level, synchronized
-   * - ``rst_n``, ``apb_presetn``
-     - port to domain
-     - Reset synchronizer (``cjt_reset_sync``) in each domain
+     - Registered in the core, then synchronized
+   * - ``rst_n``
+     - port to ``clk``
+     - Reset synchronizer (``cjt_reset_sync``)
+   * - ``apb_presetn``
+     - port to ``apb_pclk`` and ``clk``
+     - One reset synchronizer in each domain
+
+The receiving side of a handshake acknowledges every request while it is in reset, so a transfer in flight is dropped,
+and it takes only a request that rises after its reset has ended. The configuration receiver is reset by ``core_rst``
+and by the core's own synchronized copy of ``apb_presetn``. That copy clears the core's word within 4 ``clk`` cycles
+of the fall of ``apb_presetn``, before the APB domain's internal reset can change the held word, which relies on
+``clk`` running at least about 4 times as fast as ``apb_pclk``. The same copy clears the core's pending events. The
+event sender keeps a transfer that is in flight when ``core_rst`` begins, so that its data stays still until it is
+acknowledged. The pending counts saturate at 255 events, well above the about 66 events of one kind that can occur in
+a handshake round trip. The times at the registers are given in the Interface description.
 
 Resets
 ------
@@ -656,16 +778,16 @@ No flip-flop has an asynchronous reset, because ASAP7's scan flip-flop has none.
 two-stage synchronizer in its domain that synchronizes both assertion and release, and the output of the second
 stage is the domain's synchronous reset (``core_rst`` in the ``clk`` domain and ``apb_rst`` in the ``apb_pclk``
 domain). Because assertion is synchronized too, the flip-flops of a domain enter reset at the same edge. In
-``scan_mode`` the synchronizer is bypassed and the internal reset follows the port.
+``scan_mode`` the synchronizers are bypassed and the internal resets follow the ports.
 
-The core reset forces all clock gates open (the gate enable is ORed with the reset), so that the registers behind
-the gates are reset. A core reset alone clears the whole core domain, abandons all reports, and leaves the APB
-registers as they are. After it, the core requests the configuration word again and accepts no report until a word
-has arrived. The report input then discards words until one with ``report_first`` arrives.
+A core reset alone clears the whole core domain, abandons all reports and leaves the APB registers as they are.
+After it, the core requests the configuration word again and accepts no report until a word has arrived. The report
+input then discards words until one with ``report_first`` arrives.
 
 An APB reset alone returns the registers to their reset values and sends the configuration word again, now with the
-enable cleared. Reports that have started are received whole and finish on their configuration copies. When both
-resets are asserted, both domains clear, and the configuration word is sent once both are out of reset.
+enable cleared. The core drops its word within 4 ``clk`` cycles, so no new report is accepted, while reports that have
+started are received whole and finish on their configuration copies. When both resets are asserted, both domains
+clear, and the configuration word is sent once both are out of reset.
 
 The minimum length of each reset and what is seen at the ports are given in the Interface description, section
 Resets.
@@ -680,19 +802,21 @@ Mode        ``scan_enable``  ``scan_mode``  Use
 ``shift``   1                1              Scan shift at 100 MHz on both clocks
 ==========  ===============  =============  ===============================================
 
-In ``shift`` all flip-flops are on scan chains. Each clock domain has separate chains, so no chain needs a lockup
-latch.
+In ``shift`` all 6,069 flip-flops are on scan chains. Each clock domain has separate chains, so no chain needs a
+lockup latch.
 
-=========  ==============  ==================  ===================
-Chain      Clock           Scan in             Scan out
-=========  ==============  ==================  ===================
-0 to 6     ``clk``         ``scan_in[6:0]``    ``scan_out[6:0]``
-7          ``apb_pclk``    ``scan_in[7]``      ``scan_out[7]``
-=========  ==============  ==================  ===================
+=========  ==============  ==================  ===================  ==============
+Chain      Clock           Scan in             Scan out             Flip-flops
+=========  ==============  ==================  ===================  ==============
+0 to 5     ``clk``         ``scan_in[5:0]``    ``scan_out[5:0]``    850 each
+6          ``clk``         ``scan_in[6]``      ``scan_out[6]``      846
+7          ``apb_pclk``    ``scan_in[7]``      ``scan_out[7]``      123
+=========  ==============  ==================  ===================  ==============
 
 ASAP7's scan flip-flop has only an inverted output, so the data inverts at each stage of a chain. The RTL ties
-``scan_out`` low, and the flow replaces the flip-flops with scan flip-flops and stitches the chains. The chain lengths
-are known only after scan insertion (not yet measured).
+``scan_out`` low. The flow replaces the flip-flops with scan flip-flops after synthesis and stitches the chains after
+global placement. The ``clk`` flip-flops are split by position into seven vertical stripes, each chain runs as a
+serpentine through 10 um columns of its stripe, and no chain begins or ends on the first stage of a synchronizer.
 
 
 Floorplan
@@ -701,39 +825,44 @@ Floorplan
 Outline
 -------
 
-The outline is sized for 45% utilization at about 1.4 to 1, with utilization counted as standard-cell and macro area
-over the core area less the 18 x 18 um keep-out. The first figures are estimates and are recomputed from the first
-synthesis and fixed at RTL freeze.
+The outline is sized for 45% utilization at 1.4 to 1, with utilization counted as standard-cell and macro area over
+the core area less the keep-out. The floorplan script computes it from the scan netlist. The figures below are those
+of the 12-lane run.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Area (um\ :sup:`2`)
-   * - Standard cells, about 51,000 (estimate)
-     - 5,800
-   * - Six ``fakeregfile_128x64``, 6 x 8.36 x 33.6
-     - 1,685.4
-   * - Two ``fakeram7_256x32``, 2 x 8.36 x 42.0
-     - 702.2
-   * - Total
-     - 8,187.6
-   * - Core less keep-out at 45%, 8,187.6 / 0.45
-     - 18,195
-   * - Core, adding the keep-out of 324
-     - 18,519
+     - Value
+   * - Standard cells after scan replacement
+     - 7,450.9 um\ :sup:`2`
+   * - Six ``fakeregfile_128x64`` (8.36 x 33.6 um) and two ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - 2,387.6 um\ :sup:`2`
+   * - Keep-out inside the core, (18 - 2.16)\ :sup:`2`
+     - 250.9 um\ :sup:`2`
+   * - Core, 9,838.5 / 0.45 + 250.9
+     - 22,114 um\ :sup:`2`
+   * - Core height, sqrt(22,114 / 1.4) = 125.68 um rounded to 465 rows of 0.27 um
+     - 125.55 um
+   * - Core width, 1.4 x 125.55 um rounded to 3,255 sites of 0.054 um
+     - 175.770 um
+   * - Die, with a margin of 2.16 um on each side
+     - 180.09 x 129.87 um
+   * - Utilization, 9,838.5 / (175.77 x 125.55 - 250.9)
+     - 45.10%
 
-At 1.4 to 1 the core is sqrt(1.4 x 18,519) = 161.0 um wide and 115.0 um high. The height is rounded to 426 rows of
-0.27 um (115.02 um), and the width is a whole number of 0.054 um sites in the floorplan script. With 161.0 x 115.02
-um the utilization is 8,187.6 / (18,518 - 324) = 45.0% and the ratio is 1.40. The margin between the core and the die
-is set by the floorplan script (not yet fixed).
+The keep-out is 18 x 18 um in the northeast corner of the die, from (162.09, 111.87) to (180.09, 129.87) um, so the
+core loses only the part of it inside the margin. It is a placement blockage with routing obstructions on M1 to M7,
+and the rows under it are cut. Rows under each macro are cut with a halo of 2 um.
 
 Placement
 ---------
 
 The data flow runs from west to east, so the report queues and the unpacker are placed at the west edge, the lanes and
-the tree in the center, and the normalizer and the subband buffers toward the east.
+the tree in the center, and the normalizer and the subband buffers toward the east. Macro positions are lower-left
+corners in die coordinates. Macro rows step by 2.16 um from the core origin, which is 8 cell rows and 45 M4 tracks, so
+that the SRAM pins on M4 land on track. The macro script finds the macros by query.
 
 .. list-table::
    :header-rows: 1
@@ -741,16 +870,14 @@ the tree in the center, and the normalizer and the subband buffers toward the ea
 
    * - Item
      - Place
-   * - Keep-out
-     - 18 x 18 um at the northeast corner (x 143.0 to 161.0 um, y 97.02 to 115.02 um), a placement and routing
-       blockage with no cells, pins or M1 to M7 routing
    * - Report queues
-     - At the west edge, one in the northwest and one in the southwest corner, MY so that their pins face east
+     - At the west edge, (2.16, 92.88) and (2.16, 2.16) um, MY so that their pins face east
    * - Report pins
      - West edge, between the two report queues
    * - Basis tables
-     - Along the north edge west of the keep-out, in two pairs. The tables of a pair (MY and R0) face a shared channel
-       of at least 14 um, and the two pairs stand back to back
+     - Along the north edge at y = 92.88 um, centered on the core width, MY, R0, MY, R0 from x = 59.292 um. Tables 0
+       and 1 face a shared pin channel of at least 14.04 um (260 sites), as do tables 2 and 3. Tables 1 and 2 stand
+       back to back with no channel between them
    * - Lanes
      - The center, four quadrants, each with a quadrant adder
    * - Reduction tree
@@ -758,8 +885,8 @@ the tree in the center, and the normalizer and the subband buffers toward the ea
    * - Normalizer
      - Between the tree and the subband buffers
    * - Subband buffers
-     - A column about 35 um from the east edge (x 126.0 to 134.36 um) below the keep-out, R0 with pins facing west
-       toward the tree and the normalizer
+     - A column 35 um from the east edge of the core, at (142.938, 2.16) and (142.938, 45.36) um with a closed 1.2 um
+       gap between them, R0 with pins facing west toward the tree and the normalizer
    * - Output registers, skid buffer
      - The strip east of the subband buffers, at the precoder pins
    * - Unpacker
@@ -769,18 +896,20 @@ the tree in the center, and the normalizer and the subband buffers toward the ea
    * - APB registers, synchronizers
      - South, near the APB and scan pins
 
-Rows under 14 um beside a macro get no taps, so each channel between macros is either at least 14 um wide or closed.
-The north edge has 161.0 - 18 = 143.0 um west of the keep-out. The northwest report queue takes 8.36 um and needs a 14
-um channel on its pin side, and the four basis tables with their two channels take 4 x 8.36 + 2 x 14 = 61.44 um, so
-at least 83.8 um of the north edge is used and about 59 um remain for the tables' position over the lanes. The subband
-buffer column is 2 x 42.0 = 84.0 um high, within the 97.02 um below the keep-out. The strip east of it is 161.0 -
-134.36 = 26.6 um wide, wide enough to take taps. The exact macro positions are set by the macro placement script,
-which finds the macros by query.
+The north macro row is the highest 2.16 um step that keeps a register file inside the core (127.71 - 33.6 = 94.11 um,
+rounded down to 92.88 um). Rows under 14 um beside a macro get no taps, so each channel between macros is either at
+least 14 um wide or closed. The four basis tables with their two channels take 4 x 8.36 + 2 x 14.04 = 61.52 um of the
+north edge, which ends at x = 120.84 um, well west of the keep-out. The subband buffer column reaches y = 87.36 um, 24.5
+um below the keep-out, and the strip east of it is 177.93 - 151.30 = 26.6 um wide, wide enough to take taps.
 
-The lane-to-tree wiring is 36 bits from each lane. The quadrant adders cut it to four 40-bit buses into the center.
+The lane-to-tree wiring is 38 bits from each lane (two 18-bit terms and their negative bits). The quadrant adders cut
+it to four 42-bit buses into the center.
 
 Pins
 ----
+
+Pins are placed by the pin script in a region of each edge, on M4 on the west and east edges and on M5 on the south
+edge, at least two tracks apart. The north edge and the part of the east edge beside the keep-out take no pins.
 
 .. list-table::
    :header-rows: 1
@@ -789,38 +918,36 @@ Pins
    * - Edge
      - Ports
      - Pins
-     - Space
+     - Region
    * - West
      - Report input (64 data, valid, ready, first, last)
      - 68
-     - 47.82 um between the report queues, 0.70 um a pin
+     - y = 37.76 to 90.88 um, 2 um clear of the report queues, 0.78 um a pin
    * - East
      - Precoder output (64 data, valid, ready, last)
      - 67
-     - 97.02 um below the keep-out, 1.45 um a pin
+     - y = 0 to 109.87 um, 2 um below the keep-out, 1.64 um a pin
    * - South
-     - APB (89), scan (18), clocks and resets (4)
+     - APB (91 with its clock and reset), scan (18), ``clk`` and ``rst_n``
      - 111
-     - 161.0 um, 1.45 um a pin
+     - The whole edge, 180.09 um, 1.62 um a pin
    * - North
      - none
      -
      -
 
-The pin layers and the pin positions within each edge are set by the pin placement script (not yet fixed).
-
 
 Power grid
 ==========
 
-The standard-cell rails run on M1 and M2 along the rows. The mesh uses M8 (horizontal) and M9 (vertical), with
-stacked vias down to the rails, and M5 straps where a via stack needs a vertical layer and over the SRAMs, whose
-supply pins are M4 stripes across the whole macro. M1 to M7 carry signals, and M7 is the top signal layer. The SoC
-feeds the block at both ends of each M9 strap, which is harsher than a feed along the whole strap.
+The standard-cell rails run on M1 and M2 along the rows. M5 straps tie the rails to the M8 and M9 mesh through via
+stacks, and a denser M5 grid over each SRAM ties its M4 supply stripes to M8. M1 to M7 carry signals, and M7 is the
+top signal layer. The supply pins are the M9 straps. The SoC feeds the block at both ends of each M9 strap, which is
+harsher than a feed along the whole strap.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 34 34
+   :widths: 14 14 34 38
 
    * - Layer
      - Direction
@@ -829,22 +956,30 @@ feeds the block at both ends of each M9 strap, which is harsher than a feed alon
    * - M1, M2
      - horizontal
      - Rails along the rows
-     - Kit rail width, one rail at each row boundary, alternately VDD and VSS (0.54 um pitch for each net)
+     - 0.018 um, one rail at each row boundary, alternately VDD and VSS (0.54 um pitch for each net)
    * - M5
      - vertical
-     - Straps over each SRAM macro and in via stacks
-     - At least one VDD and one VSS strap across each macro (placeholder)
+     - Straps over the core, connected to M2 and M8
+     - 0.12 um, VDD and VSS 0.072 um apart, 5.4 um pitch
+   * - M5
+     - vertical
+     - Straps over each SRAM and its 2 um halo, connected to the macro's M4 stripes and to M8
+     - 0.12 um, 2.16 um pitch
    * - M8
      - horizontal
      - Mesh
-     - Placeholder, fixed by the power grid script
+     - 1.6 um, VDD and VSS 0.4 um apart, 10.8 um pitch
    * - M9
      - vertical
-     - Mesh, fed at both ends by the SoC
-     - Placeholder, fixed by the power grid script
+     - Mesh and supply pins
+     - 1.6 um, VDD and VSS 0.4 um apart, 10.8 um pitch
+
+The M9 straps and their pins are kept out of the keep-out, so the three M9 straps in its columns end 1 um below it
+and are fed from the south only. The via stacks from M5 to M8 and the M8 to M9 vias are given an explicit cut pitch
+(0.078 and 0.114 um), because the generator otherwise places the cuts closer than the rule deck allows.
 
 The static IR drop limit is 3% on each rail. The power check adds an assumed 1.5 mW for each SRAM macro (an estimate)
-to the SRAM power in the Liberty views, so the straps and stacks over each macro are sized for both. With per-access clock
+to the SRAM power in the Liberty views, so the straps over each macro are sized for both. With per-access clock
 gating, the SRAM power is estimated as follows.
 
 .. list-table::
@@ -867,8 +1002,8 @@ gating, the SRAM power is estimated as follows.
      - about 8.1 mW
      - about 20 mW
 
-The subband buffer column is the densest load, with about 8.4 mW (estimate) in 8.36 x 84 um, so its straps are sized
-first. The IR drop has not been measured yet.
+The subband buffer column is the densest load, with about 8.4 mW (estimate) in 8.36 x 84 um. Neither the power nor
+the IR drop has been measured yet.
 
 
 Timing closure
@@ -910,11 +1045,14 @@ less the outside delay and the 30 ps setup uncertainty.
      - 4.97 ns
      - ``BUFx4_ASAP7_75t_L``, 4 fF
 
-Each pipeline stage fits the period at SS with the SRAM's 218 ps clock-to-output plus the 10% derate of the typical
-view, and the worst stage is about 850 ps (estimate, not yet measured on a netlist). Long paths are fixed in the RTL
-on the trial netlist, until placed slack at SS, with scan flip-flops, clock gates, OCV and uncertainty, is within
-about 50 ps of the period. The known pressure points are the 36-bit lane outputs into the center, the 48-bit phase
-word to each lane, and the one-cycle accumulator.
+Each pipeline stage must fit the period at SS with the SRAM's 218 ps clock-to-output plus the 10% derate of the
+typical view. Long paths are fixed in the RTL until placed slack at SS, with scan flip-flops, clock gates, OCV and
+uncertainty, is within about 50 ps of the period. The known pressure points are the lane outputs into the center,
+the 48-bit phase word to each lane, and the one-cycle accumulator.
+
+The trial placement of the 12-lane design (commit f60828a) meets setup at SS with ideal clocks, with a WNS of +84.8 ps
+and no SLVT cell. Its worst paths lie in the unpacker's parser (861 ps arrival), and no datapath stage is among the
+ten worst. Hold, the FF corner and the clock tree have not been timed yet.
 
 
 Verification

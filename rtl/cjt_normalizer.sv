@@ -146,6 +146,7 @@ module cjt_normalizer (
   logic             out_free;
   logic [59:0]      out_data;
   logic             out_slot;
+  logic             output_valid;
   logic             skid_valid;
   logic [59:0]      skid_data;
   logic             skid_last;
@@ -427,20 +428,20 @@ module cjt_normalizer (
                  rounded_q, rounded_i, pair_even};
 
   // Drive the output register and skid buffer on the free-running clock
-  assign out_free = !precoder_valid | precoder_ready;
+  assign out_free = !output_valid | precoder_ready;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      precoder_valid <= 1'b0;
+      output_valid <= 1'b0;
       precoder_last <= 1'b0;
       skid_valid <= 1'b0;
     end else if (out_free) begin
       if (skid_valid) begin
-        precoder_valid <= 1'b1;
+        output_valid <= 1'b1;
         precoder_last <= skid_last;
         skid_valid <= 1'b0;
       end else begin
-        precoder_valid <= beat_in;
+        output_valid <= beat_in;
         precoder_last <= beat_in & rounded_tag.report_last;
       end
     end else if (beat_in) begin
@@ -471,16 +472,19 @@ module cjt_normalizer (
 
   assign precoder_data = {4'd0, out_data};
 
+  // Mask the valid with the reset, so that no beat moves at the edge that resets the output register
+  assign precoder_valid = output_valid & !core_rst;
+
   // Flag a report done in the cycle after its last beat
   always_ff @(posedge clk) begin
     if (core_rst)
       report_done <= 1'b0;
     else
-      report_done <= precoder_valid & precoder_ready & precoder_last;
+      report_done <= output_valid & precoder_ready & precoder_last;
   end
 
   always_ff @(posedge clk) begin
-    if (precoder_valid && precoder_ready && precoder_last)
+    if (output_valid && precoder_ready && precoder_last)
       report_done_slot <= out_slot;
   end
 
@@ -495,6 +499,6 @@ module cjt_normalizer (
 
   assign normalizer_busy = |buffer_busy | root_busy | root_done | fetch_valid | operand_valid
                          | partial_valid | product_valid | shifted_valid | rounded_valid
-                         | skid_valid | precoder_valid;
+                         | skid_valid | output_valid;
 
 endmodule
