@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS := env TMPDIR=/tmp yosys -q
 TIMER := $(shell test -x /usr/bin/time && echo /usr/bin/time)
-PROGRESS := ^(lib|synth|scan|floorplan|macros|flow|check|image|FLOW FAIL|CHECK)
+PROGRESS := ^(lib|synth|scan|floorplan|macros|flow|check|image|gds|FLOW FAIL|CHECK)
 
 # Run one stage with its log, runtime and peak memory
 define run_stage
@@ -29,7 +29,8 @@ endef
 COMMON := flow/settings.tcl flow/common.tcl
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: lib synth scan floorplan tapcell pdn global_place resize detail_place place check-floorplan flow-clean
+.PHONY: lib synth scan floorplan tapcell pdn global_place resize detail_place place check-floorplan flow-clean \
+  cts cts_repair global_route detail_route route final gds views
 
 lib: $(FLOW_DIR)/lib/stamp
 synth: $(FLOW_DIR)/1_synth.v
@@ -83,11 +84,79 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/4_3_detail_place.odb flow/layout_ima
 	$(call run_stage,image,klayout -zz -r flow/layout_image.py -rd layout_def=$(FLOW_DIR)/4_3_detail_place.def -rd image=$@ \
 	  -rd platform=$(PLATFORM_DIR))
 
+cts: $(FLOW_DIR)/5_1_cts.odb
+cts_repair: $(FLOW_DIR)/5_2_cts_repair.odb
+global_route: $(FLOW_DIR)/5_3_global_route.odb
+detail_route: $(FLOW_DIR)/5_4_detail_route.odb
+route: detail_route
+final: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/final_timing_SS.txt $(FLOW_DIR)/reports/final_timing_FF.txt \
+  $(FLOW_DIR)/reports/final.png
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/5_1_cts.odb: $(FLOW_DIR)/4_3_detail_place.odb flow/cts.tcl $(COMMON) $(SDC)
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/5_2_cts_repair.odb: $(FLOW_DIR)/5_1_cts.odb flow/cts_repair.tcl flow/stage.tcl $(COMMON) $(SDC)
+	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+$(FLOW_DIR)/5_3_global_route.odb: $(FLOW_DIR)/5_2_cts_repair.odb flow/global_route.tcl flow/stage.tcl $(COMMON) $(SDC)
+	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/5_4_detail_route.odb: $(FLOW_DIR)/5_3_global_route.odb flow/detail_route.tcl $(COMMON)
+	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_detail_route.odb flow/final.tcl flow/stage.tcl $(COMMON) $(SDC)
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+$(FLOW_DIR)/reports/final_timing_%.txt: $(FLOW_DIR)/6_final.odb flow/final_timing.tcl $(COMMON) $(SDC)
+	$(call run_stage,final_timing_$*,env CORNER=$* $(OPENROAD) flow/final_timing.tcl)
+
+$(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/layout_image.py
+	$(call run_stage,final_image,klayout -zz -r flow/layout_image.py -rd layout_def=$(FLOW_DIR)/6_final.def -rd image=$@ \
+	  -rd platform=$(PLATFORM_DIR))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
+	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd layout_def=$(FLOW_DIR)/6_final.def -rd layout_gds=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd design_name=cjt_reconstructor)
+
+# Hand-off views
+
+VIEWS_DIR ?= build/views
+DESIGN := cjt_reconstructor
+export VIEWS_DIR
+
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib \
+  $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_SS.spef $(VIEWS_DIR)/$(DESIGN)_FF.spef $(VIEWS_DIR)/$(DESIGN).sdc
+
+$(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(FLOW_DIR)/6_final.odb flow/views.tcl $(COMMON)
+	$(call run_stage,views_SS,env CORNER=SS $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_FF.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(COMMON)
+	$(call run_stage,views_FF,env CORNER=FF $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final.v $@
+
+$(VIEWS_DIR)/$(DESIGN).sdc: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final.sdc $@
+
+# ASAP7 has one set of extraction rules, so both corners take the same extraction.
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/6_final.spef $@
+
 check-floorplan: $(FLOW_DIR)/3_1_floorplan.odb $(FLOW_DIR)/4_3_detail_place.odb flow/check_floorplan.tcl $(COMMON)
 	$(call run_stage,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
 
 flow-clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.sdc \
+	  $(FLOW_DIR)/*.guide $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(VIEWS_DIR)
 
 # Tests of the project's own
 
@@ -125,3 +194,19 @@ ci-flow: place check-floorplan ci-early
 
 ci-early: $(FLOW_DIR)/4_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_3_detail_place.odb
+
+# Full sign-off: the layout to GDS, the views, the signoff command and the project's own checks
+
+include scripts/signoff.mk
+
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+
+signoff: gds views
+	@mkdir -p build/signoff build/checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
+	exit $$status

@@ -11,6 +11,11 @@ source [file join [file dirname [info script]] cjt_reconstructor_common.sdc]
 set_case_analysis 1 [get_ports scan_enable]
 # The reset synchronizers are bypassed, so the tester holds the internal resets directly.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds both resets inactive while it shifts, and with the bypass they would otherwise reach every
+# flip-flop and the ready outputs as timed data.
+set_case_analysis 1 [get_ports rst_n]
+# Same for the APB reset.
+set_case_analysis 1 [get_ports apb_presetn]
 
 source /opt/signoff/sdc.tcl
 

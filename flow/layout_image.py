@@ -53,6 +53,8 @@ for instance in top.each_inst():
         kind = "macros"
     elif name.startswith("TAPCELL"):
         kind = "taps"
+    elif name.startswith("FILLER"):
+        continue
     elif "_ASAP7_75t_" in name:
         kind = "cells"
     else:

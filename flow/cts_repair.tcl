@@ -1,0 +1,42 @@
+# Timing repair after the tree
+
+source flow/common.tcl
+source flow/stage.tcl
+
+# Time the propagated tree
+# With the tree built, the SDC takes the port delays from the register nearest the mean clock arrival.
+load_checkpoint 5_1_cts [list $slow_corner $fast_corner]
+set ::clock_tree_built 1
+read_constraints func
+set_parasitics_estimate
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+check_timing_setup
+report_stage_timing cts_unrepaired
+
+# Buffer the scan enable
+# Both modes hold scan_enable by case analysis, so repair_design leaves its 6,000 loads on one unbuffered net unless
+# the case is lifted for this step.
+unset_case_analysis [get_ports scan_enable]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_enable]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 5
+
+# Repair setup at the slow corner and hold at both corners
+# Most hold misses after the tree are on scan inputs, and their repair takes about 3,700 buffers, so the buffer
+# budget is a fifth of the design.
+repair_setup_and_hold 10 10 20
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement is not clean: $message"
+}
+puts "flow: check_placement is clean"
+
+save_checkpoint 5_2_cts_repair
+
+# Report timing after the tree
+estimate_parasitics -placement
+report_stage_timing cts

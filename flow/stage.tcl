@@ -1,0 +1,74 @@
+# Stage procedures
+
+# Repair setup in LVT, then with SLVT logic where setup still misses, then hold with LVT buffers
+# SLVT flops, clock gates and ties stay barred, so the registers and the tree keep LVT.
+proc repair_setup_and_hold {setup_margin hold_margin buffer_percent} {
+  global slow_corner fast_corner
+  set slvt_cells [get_lib_cells */*_75t_SL]
+  set_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  puts [format "flow: setup after LVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+
+  unset_dont_use $slvt_cells
+  set_dont_use_cells
+  if {[sta::worst_slack -max -scene $slow_corner] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    puts [format "flow: setup after SLVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+  }
+
+  set_dont_use $slvt_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  unset_dont_use $slvt_cells
+  set_dont_use_cells
+  puts [format "flow: after hold repair, setup %.1f ps at %s, hold %.1f ps at %s" \
+    [sta::worst_slack -max -scene $slow_corner] $slow_corner [sta::worst_slack -min -scene $fast_corner] $fast_corner]
+}
+
+# Report setup at the slow corner, hold at the fast corner and the clock trees
+proc report_stage_timing {stage} {
+  global report_dir slow_corner fast_corner
+  set report $report_dir/${stage}_timing.txt
+  set channel [open $report w]
+  foreach corner [list $slow_corner $fast_corner] {
+    puts $channel [format "%s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+  close $channel
+  puts "flow: $stage timing"
+  puts -nonewline [exec cat $report]
+
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -scenes $fast_corner -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay max -scenes $slow_corner -group_path_count 30 -format end >> $report
+  report_checks -path_delay min -scenes $fast_corner -group_path_count 30 -format end >> $report
+  report_check_types -violators -max_slew -max_capacitance -max_fanout -max_count 20 >> $report
+  foreach corner [list $slow_corner $fast_corner] {
+    report_clock_skew -setup -scenes $corner -digits 1 >> $report
+    report_clock_latency -scenes $corner -digits 1 >> $report
+  }
+  report_design_area >> $report
+  report_vt_mix $report
+  puts "flow: $stage timing in $report"
+}
+
+# Report the share of SLVT cells among the placed cells
+proc report_vt_mix {report} {
+  set counts [dict create L 0 SL 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(S?L)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set placed [expr {[dict get $counts L] + [dict get $counts SL]}]
+  set line [format "Vt mix: %d placed cells, %d SLVT (%.1f%%)" $placed [dict get $counts SL] \
+    [expr {100.0 * [dict get $counts SL] / $placed}]]
+  set channel [open $report a]
+  puts $channel $line
+  close $channel
+  puts "flow: $line"
+}

@@ -1,0 +1,135 @@
+# Clock skew and insertion delay at the slow corner
+
+set check_name clock_tree
+source [file join [file dirname [info script]] check_common.tcl]
+
+set corner SS
+set mode func
+set clock_ports {clk apb_pclk}
+set reset_ports {rst_n apb_presetn}
+
+# The timing check holds port registers to the smaller of 5% of the period and 30 ps around the mean arrival.
+set window_pct 5.0
+set window_ps 30.0
+
+proc statistics {values} {
+  set count [llength $values]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$total / $count}] [tcl::mathfunc::max {*}$values]]
+}
+
+# Collect the registers that launch to an output or capture from an input
+proc port_registers {clock_name} {
+  set registers [dict create]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni [concat $::clock_ports $::reset_ports]} {
+      lappend inputs $port
+    }
+  }
+  foreach end [find_timing_paths -from $inputs -to [get_clocks $clock_name] -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach end [find_timing_paths -from [get_clocks $clock_name] -to [all_outputs] -path_delay max \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $end startpoint]
+    if {![$pin is_top_level_port]} {
+      dict set registers [get_full_name [$pin instance]] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Stop on any error with a failure
+if {[catch {
+
+  # Read the layout at the slow corner
+  puts "clock_tree: reading $layout_db at $corner in mode $mode"
+  read_corner $corner
+  read_layout
+  read_mode $mode
+  read_parasitics
+
+  foreach port $clock_ports {
+
+    # Check that the tree was built
+    set network [clock_network $port]
+    dict with network {}
+    puts "clock_tree: $port: $buffers buffers and inverters ($loads dummy loads), $gates clock gates,\
+      widest clock net drives $widest pins"
+    check [expr {$buffers > 0 && $direct == 0}] "$port has a buffered tree ($direct sinks on the port's own net)"
+
+    # Measure the insertion delay at every register clock pin
+    set clock [get_clocks -quiet $port]
+    if {$clock eq ""} {
+      check 0 "the SDC defines clock $port"
+      continue
+    }
+    set period [get_property $clock period]
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival]} {
+        error "no arrival at [get_full_name $pin]"
+      }
+      dict set arrivals [get_full_name [$pin instance]] $arrival
+    }
+
+    # Take the macro clock pins from the tree itself
+    set macro_arrivals {}
+    foreach pin_name [dict get $network pins] {
+      set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+      lappend macro_arrivals [get_property [get_pins $pin_name] arrival_max_rise]
+    }
+    if {[dict size $arrivals] == 0} {
+      check 0 "$port clocks registers"
+      continue
+    }
+    lassign [statistics [dict values $arrivals]] earliest mean latest
+    puts [format "clock_tree: %s: %d flip-flops, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+      $port [dict size $arrivals] $earliest $latest $mean [expr {$latest - $earliest}]]
+    if {[llength $macro_arrivals]} {
+      lassign [statistics $macro_arrivals] macro_earliest macro_mean macro_latest
+      puts [format "clock_tree: %s: %d macro clock pins, insertion delay %.1f to %.1f ps" $port \
+        [llength $macro_arrivals] $macro_earliest $macro_latest]
+    }
+
+    # Hold the port registers to the window around the mean
+    set window [expr {min($window_pct / 100.0 * $period, $window_ps)}]
+    set offsets {}
+    set outside {}
+    foreach name [port_registers $port] {
+      if {![dict exists $arrivals $name]} continue
+      set offset [expr {[dict get $arrivals $name] - $mean}]
+      lappend offsets $offset
+      if {abs($offset) > $window} {
+        lappend outside [format "%s %+.1f ps" $name $offset]
+      }
+    }
+    if {[llength $offsets] == 0} {
+      check 0 "$port has registers on port paths"
+      continue
+    }
+    lassign [statistics $offsets] low average high
+    puts [format "clock_tree: %s: %d port registers from %+.1f to %+.1f ps around the mean, skew %.1f ps" \
+      $port [llength $offsets] $low $high [expr {$high - $low}]]
+    check [expr {[llength $outside] == 0}] [format "%s port registers within %.1f ps of the mean%s" $port $window \
+      [expr {[llength $outside] ? " ([llength $outside] outside: [join [lrange $outside 0 3] {, }])" : ""}]]
+  }
+
+} message]} {
+  puts "clock_tree: FAIL $message"
+  incr failures
+}
+
+finish
