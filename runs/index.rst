@@ -34,6 +34,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - \-
      - \-
      - 9,884 (cells and macros)
+   * - first routed database (:doc:`route`)
+     - netlist before 7fd7529, scripts of ceb8bd9
+     - fill
+     - +63.0
+     - 0
+     - +0.03 at FF
+     - 0
+     - 0 router violations
+     - 10,486 (cells and macros)
 
 .. toctree::
    :hidden:
@@ -42,3 +51,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    placement
    mutant-read
    mutants
+   route
