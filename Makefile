@@ -188,7 +188,7 @@ test-lane:
 ci: test ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-flow: place check-floorplan ci-early
 

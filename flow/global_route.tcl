@@ -23,8 +23,9 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_unrepaired
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-# Keep 20 ps of hold margin, because detailed routing took about 9 ps of hold at FF in the first routed run.
-repair_setup_and_hold 5 20 5
+# Keep 15 ps of hold margin, because detailed routing took about 9 ps of hold at FF in the first routed run. The
+# margin needs about 3,000 buffers, past the default budget of 5%, so the budget is 10%.
+repair_setup_and_hold 5 15 10
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "check_placement is not clean: $message"
