@@ -130,7 +130,7 @@ def rsqrt(power):
 
 
 def scale_port(value, y, shift):
-    s = 24 - shift // 2
+    s = 25 - shift // 2
     scaled = (value * y + (1 << (s - 1))) >> s
     return max(-2048, min(2047, scaled))
 

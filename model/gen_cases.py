@@ -191,12 +191,17 @@ def run_small(rng):
         lambda n, v: [(12, 0), (0, 13), (14, 0), (8, 7), (15, 1), (3, 13)][2 * n + v])
     add(model.Config(1, 0, 19, 19), 1, "S 19 with one TRP")
 
-    # Put a quarter of the layer's power on each of four ports, so that the output saturates
+    # Put a quarter of the layer's power on each of four ports
     config = model.Config(1, 0, 2, 9)
     beams = [(0, 0), (4, 0), (8, 0), (12, 0)]
     aligned = model.LayerFields([0, 0, 0, 0], 0xFFFF, 0, 15, [(7, 0)] * 15)
     report = model.Report(1, [model.TrpFields(0, 0, beams, [aligned])])
-    segments.append(Segment(config, framed(model.pack_report(report)), "four aligned beams, output saturates"))
+    segments.append(Segment(config, framed(model.pack_report(report)), "four aligned beams on four ports"))
+
+    # Put 65% of the layer's power on one port with beams that are not orthogonal
+    config = model.Config(1, 0, 5, 35)
+    words = [0xC2866164E0149E21, 0x276198800003FFAD, 0xAAD5883DD1919681, 0x34]
+    segments.append(Segment(config, framed(words), "two thirds of the power on one port"))
 
     # Make a report exactly two words long: 107 bits plus three coefficients of 7 bits is 128
     report = make_report(rng, model.Config(1, 0, 2, 9), 1, lambda n, v: (4, 0))

@@ -72,14 +72,17 @@ module cjt_handshake_crossing #(
   end
 
   always_ff @(posedge dest_clk) begin
-    if (dest_rst) begin
+    if (dest_rst)
       dest_valid <= 1'b0;
-      dest_data <= RESET_VALUE;
-    end else begin
+    else
       dest_valid <= capture;
-      if (capture)
-        dest_data <= held_data;
-    end
+  end
+
+  // Keep the last word through a reset. A report accepted in the cycles before the reset blocks new reports still
+  // copies the word, and it must see the configuration that software wrote, not a reset value.
+  always_ff @(posedge dest_clk) begin
+    if (!dest_rst && capture)
+      dest_data <= held_data;
   end
 
 endmodule

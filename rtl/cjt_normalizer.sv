@@ -403,7 +403,7 @@ module cjt_normalizer (
     product_q <= partial_q_sum + partial_q_carry;
   end
 
-  // Shift right by s - 1, where s = 24 - sh / 2
+  // Shift right by s - 1, where s = 25 - sh / 2
   always_ff @(posedge readout_clk) begin
     shifted_tag <= product_tag;
     shifted_i <= 30'(product_i >>> product_shift);

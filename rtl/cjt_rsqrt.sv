@@ -86,7 +86,7 @@ module cjt_rsqrt (
     if (start) begin
       pairs <= pairs_next;
       zero <= pairs_next == 5'd20;
-      shift <= 5'd23 - pairs_next;
+      shift <= 5'd24 - pairs_next;
     end
   end
 
