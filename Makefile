@@ -203,7 +203,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 
-signoff: gds views
+signoff: final gds views
 	@mkdir -p build/signoff build/checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \

@@ -465,8 +465,8 @@ APB reset alone
   first word was accepted is received whole and finishes on its copy.
 - After the internal reset ends, the configuration word is sent again with the enable cleared, so no new report is
   accepted until you set the enable.
-- The core is not reset. Events are lost from the fall of ``apb_presetn`` until the APB domain's internal reset ends,
-  including those in a transfer when the reset begins.
+- The core is not reset. Events from the fall of ``apb_presetn`` until the APB domain's internal reset ends can be
+  lost or counted, and which of them is free. Those in a transfer when the reset begins are lost.
 
 Both resets
 -----------

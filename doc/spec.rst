@@ -426,15 +426,16 @@ Each output value is
 
 ::
 
-   s = 24 - sh / 2
+   s = 25 - sh / 2
    w = sat12((port * Y + 2^(s-1)) >> s)
 
 for I and Q alike, where sat12 clamps to -2048 to 2047. X / 2^18 is the power's mantissa in [0.25, 1), and Y / 2^16
-approximates its reciprocal square root. The shift s = 16 + (20 - sh / 2) - 12 takes out the 16 fraction bits of Y
-and the square root of the power's exponent, and keeps a gain of 2^12. The 12-bit ports of one (subband, layer) then
-have a total power of about 2^24. A TRP has four beams, so at most a quarter of a layer's power can fall on one port
-(four beams that add in phase on four of its 16 ports), and such a port reaches 2048 and saturates to 2047. The gain
-is chosen so that this extreme case uses the full 12-bit range.
+approximates its reciprocal square root. The shift s = 16 + (20 - sh / 2) - 11 takes out the 16 fraction bits of Y
+and the square root of the power's exponent, and keeps a gain of 2^11. The 12-bit ports of one (subband, layer) then
+have a total power of about 2^22, so a component reaches 2047 only when nearly all of a layer's power lies in one
+port component. The beams of a TRP need not be orthogonal, and a legal report can put two thirds of the power on one
+port (the case "two thirds of the power on one port" in ``+test=small`` peaks at 1,658), so a larger gain would clip
+legal reports. Saturation stays as a guard.
 
 Widths
 ------

@@ -62,7 +62,7 @@ opt_clean -purge
 
 # Tie constants
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$synth_vt H -locell TIELOx1_ASAP7_75t_$synth_vt L
-splitnets -ports
+splitnets
 opt_clean -purge
 
 # Count cells by top-level unit

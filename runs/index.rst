@@ -43,6 +43,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations
      - 10,486 (cells and macros)
+   * - first full sign-off run (:doc:`signoff-first`)
+     - 9c2a70e
+     - GDS, full signoff
+     - +72.5
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0 router violations, 227 DRC markers
+     - 10,564 (8,176 cells and 2,388 macros)
 
 .. toctree::
    :hidden:
@@ -52,3 +61,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    mutant-read
    mutants
    route
+   signoff-first

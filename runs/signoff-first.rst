@@ -1,0 +1,60 @@
+First full sign-off run
+=======================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean clone of commit 9c2a70e (the first attempt, at
+ceb8bd9, stopped at global route with RSZ-0060: the 20 ps hold margin needed more than the 5% buffer budget). The
+flow rebuilt everything from synthesis to GDS and the views, then ``signoff run`` ran every check in ``func`` and
+``shift`` at SS, TT and FF. The verdict was::
+
+   SIGNOFF FAIL cjt_reconstructor (not signed off): 21 passed; failed: gatesim, rtl, structure, crossings, power,
+   ir, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst of modes and corners (SS, func)
+     - +72.5 ps
+   * - setup slack at TT and FF (func)
+     - +187.8 ps, +251.5 ps
+   * - hold slack, worst (FF)
+     - +5.1 ps
+   * - clock skew, latency at SS, clock-pin slew
+     - 65 ps, 320 ps, 24 ps
+   * - port skew
+     - 34 ps
+   * - placed cells (signoff's count), synthesized cells
+     - 61,284, 53,168
+   * - core, utilization
+     - 176.148 x 125.82 um, 48.1%
+   * - router violations, DRC markers judged
+     - 0, 227
+   * - coverage of lines and branches
+     - 99.6%, 98.2%
+   * - mutants caught, all and control
+     - 93.3%, 95.0%
+   * - report_cycle_margin (goal)
+     - 904
+   * - SLVT cells
+     - 0
+
+Causes of the failures:
+
+- gatesim, power and ir: the netlists had their bus ports split into bits, because synthesis ran ``splitnets
+  -ports``, and signoff could not bind the bench to them (``the final netlist lacks the RTL's ports report_data,
+  precoder_data, apb_paddr ...``). Synthesis now runs ``splitnets`` on wires only; a synthesis and floorplan run with
+  the change completed, but the full run has not been repeated.
+- structure: the register map's undefined read bits, the beat's reserved bits and the unused write bits and PPROT
+  were not listed. They are now under ``[[allow]]`` with their reason.
+- crossings: no ``[[crossing]]`` entry existed. The draft that the check wrote named exactly the designed crossings
+  (level synchronizers, the two four-phase handshakes with held data, the reset synchronizers), and entries for them
+  are now in the configuration.
+- rtl: ``read_slang`` on the final netlist was killed (exit -9, no output) and the ``read_verilog`` fallback cannot
+  read the RTL's SystemVerilog. The cause of the kill was not found. ``equiv``, which compares the final netlist with
+  the synthesized one, passed.
+- drc: 174 markers of M6.W.2 and 53 of V7.M7.EN.1, which stock blocks do not have. They appear to lie at the power
+  grid's M5 to M8 via stacks. Not fixed yet.
+
+The project's own checks ran after signoff in the same ``make signoff``; their results are in the README.
+Every failure stands in ``signoff/pending`` with its cause.

@@ -5,30 +5,42 @@ It takes one UE's multi-TRP Type II report on a 64-bit stream and produces one c
 precoder for up to four TRPs of 32 ports, two layers and 19 subbands, as 12-bit I/Q on a second 64-bit stream. It
 is hardened flat on ASAP7 at 1.0 GHz with eight SRAM macros. The SoC carries two instances.
 
-![Placed layout, 12 lanes](doc/images/placed.png)
+![Routed layout, 12 lanes](doc/images/final.png)
 
-Placed layout of the 12-lane design (commit f60828a, `make place`): report queues on the west edge, basis tables
-along the north edge, subband buffers in the east column, the keep-out hatched in the northeast corner.
+Cells and macros of the routed design (commit 9c2a70e, `make signoff`): report queues on the west edge, basis tables
+along the north edge, subband buffers in the east column, the keep-out hatched in the northeast corner. Wires are
+not drawn.
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and the flow through detailed placement
-are in and pass their checks. Clock tree, routing, GDS and the full sign-off run are not done yet, so every check
-that needs a routed layout is open. RTL freeze has not been declared.
+The design is **not signed off**. The last full `make signoff` (commit 9c2a70e, from a clean clone) ended in
+SIGNOFF FAIL with 21 checks passed and gatesim, rtl, structure, crossings, power, ir and drc failed. Each failure
+stands in `signoff/pending` with its cause, and the run is recorded in runs/. Setup and hold are met in both modes at
+SS, TT and FF with extracted parasitics, and routing, LVS, the grid, clocks and port budgets pass.
+
+RTL freeze is declared at commit eefa57b. From it on, an RTL change needs a reason from a report, a review or a
+failing test. The RTL of eefa57b differs from that of the full run (commit 9c2a70e) in two fixes that a review of the
+architecture changes found: the core keeps its configuration word through an APB reset, and the output gain is back at
+2^11. Neither has been through a full sign-off run yet, and the synthesis change that keeps the bus ports (after
+9c2a70e) has been run only through the floorplan.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lanes | 12 to 16, nearest 51,000 placed cells | 12 | signoff `--only lock,design,bench`, commit f60828a |
-| Cycles per full report, sustained | 8,200 (12 lanes) | 7,296 | `+test=workload`, commit f60828a |
-| Placed cells | about 51,000 (estimate) | 53,640 | `make place`, 12-lane RTL of commit f60828a |
-| Setup at SS, placed, ideal clocks | WNS no worse than -50 ps | +84.8 ps, TNS 0 | same run |
-| Utilization at floorplan | 45% at 1.4 to 1 | 45.10%, 175.77 x 125.55 um core | same run |
-| SLVT share | at most 32% | 0% at placement | same run |
-| Core clock after the tree, hold at FF | 1.0 GHz, 30 ps / 10 ps uncertainty | not run | |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Lanes | 12 to 16, nearest 51,000 placed cells | 12 | sizing record |
+| Cycles per full report, sustained | 8,200 (12 lanes) | 7,296 | `+test=workload`, full run, 9c2a70e |
+| Placed cells (signoff's count) | about 51,000 (estimate) | 61,284 (53,168 synthesized) | full run, 9c2a70e |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | +72.5 ps (TT +187.8, FF +251.5) | full run, 9c2a70e |
+| Hold at FF, 10 ps uncertainty | slack at least 0 | +5.1 ps | full run, 9c2a70e |
+| Clock skew, latency at SS, clock-pin slew | signoff `clocks` | 65 ps, 320 ps, 24 ps (passes) | full run, 9c2a70e |
+| Utilization, outline | 45% at 1.4 to 1 at floorplan | 44.9% at floorplan, 48.1% routed, 176.148 x 125.82 um core | full run, 9c2a70e |
+| SLVT share | at most 32% | 0% | full run, 9c2a70e |
+| Router violations, DRC | none | 0 router violations; 227 DRC markers (M6.W.2, V7.M7.EN.1) | full run, 9c2a70e |
+| Static IR drop | 3% per rail | not measured (power did not run) | full run, 9c2a70e |
+| Coverage, lines and branches | 90% | 99.6%, 98.2% | full run, 9c2a70e |
+| Mutants caught, all and control | 85%, 70% | 93.3%, 95.0% | full run, 9c2a70e |
 
-Figures come from the runs named in the table and are recorded in [runs/](runs/index.rst).
+Power and IR figures would rest on the SRAMs' typical-only Liberty views and the specification's 1.5 mW per macro,
+so they will be estimates.
 
 ## Checks
 
@@ -45,19 +57,23 @@ the lane bench over all 4,096 phases, runs `signoff run signoff/cjt_reconstructo
 runs the flow through detailed placement, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`) and runs `signoff --early` on the placed database. `.ci/run` calls it.
 
-What passes at the last landing:
+`make signoff` rebuilds everything from synthesis to GDS and the hand-off views (`build/views/`: GDS, LEF, Liberty
+at SS and FF, netlist, SPEF and SDC), runs the whole `signoff` configuration and then the project's own checks
+(`make project-checks`): a scan shift simulation through all eight chains of the final netlist, a four-state reset
+simulation in Icarus, the SLVT share, the outline and utilization, clock skew and insertion from the layout, the
+clock-pin slew (which the SDC does not limit, so it reports that and passes) and the throughput figure. Each of these
+was seen to fail once on a bad input. It takes about an hour on 8 threads.
 
-- signoff `lock`, `design` and `bench`: all eleven testbench runs pass.
-- signoff `--early` on the placed database: lock, placement (taps), constrained, exceptions and sdc.
-- `make check-floorplan` passes and was seen to fail on a database with a basis table turned R180 and a wire drawn
-  through the keep-out.
-- The lane bench passes.
+What passes at the last landing, in CI (`make ci`, about 25 minutes on this machine):
 
-What is open:
+- signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants`, with three survivors that change no
+  output (runs/).
+- the flow through detailed placement, `make check-floorplan` (seen to fail on a basis table turned R180 and a wire
+  through the keep-out) and `signoff --early` on the placed database.
+- the model self-check, the regeneration of the cases and the lane bench over all 4,096 phases.
 
-- signoff `mutants` had not completed a run on the landed RTL when this page was written (see runs/).
-- Everything from the clock tree on: clock tree, routing, GDS, the full sign-off run in both modes at SS, TT and FF,
-  coverage, gate-level simulation, equivalence, crossings, power, IR drop, DRC and LVS.
+What is open is in `signoff/pending`: gatesim, power and ir (netlists with split bus ports), rtl (tool run killed),
+structure and crossings (configuration fixed after the run), and the DRC markers of the power grid's via stacks.
 
 ## Layout of the repository
 
