@@ -7,7 +7,9 @@ in the design and the test or run that covers it. Rows 1 to 11 come from the fir
 second review, and their fixes are the decisions on buffer and queue release, ``report_first``, the configuration
 request and the reset synchronizers described in the Specification. A testbench run passes when it ends with
 ``BENCH PASS``. All eleven runs of ``cjt_reconstructor_tb`` pass at commit 9572715, and the lane testbench passes. A
-sign-off check that has not been made yet is marked as not run.
+sign-off check that has not been made yet is marked as not run. Rows 18 to 20 come from a review of the
+architecture changes made after the second review (output gain, ``report_first``, configuration word, reset
+synchronizers, buffer and queue release, event crossings), made by working cases through the RTL and the model.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +59,7 @@ sign-off check that has not been made yet is marked as not run.
      - The core reset forces every clock gate open, and its minimum length includes two ``clk`` edges after the gates
        open
      - Four-state simulation (Icarus), ``+test=core_reset``
-     - ``+test=core_reset`` passes, four-state simulation not run yet
+     - ``+test=core_reset`` passes, four-state simulation passes (``make signoff`` at 9c2a70e)
    * - 6
      - One configuration copy served two reports at once, so a write during report k changed k, or changed k + 1
        whose basis phases were already built. An APB reset with k running and k + 1 queued could drop
@@ -74,21 +76,21 @@ sign-off check that has not been made yet is marked as not run.
      - Each SRAM clock pin is gated per access, and the straps over each macro are sized for its Liberty power plus
        1.5 mW
      - signoff ``power`` and ``ir``
-     - not run yet
+     - failed to run at 9c2a70e (netlist without bus ports), listed as open
    * - 8
      - The precoder output registers sat behind the normalizer's clock gate, which adds 30 to 40 ps at SS, so they
        missed the window around the mean clock arrival.
      - moderate
      - Every port register on the free-running clock
      - signoff ``clocks``
-     - not run yet
+     - passes at 9c2a70e (port skew 34 ps)
    * - 9
      - 13 to 15 lanes have the worst case of 12, since a polarization can hold all 16 coefficients, and the sizing rule
        could land on 15 lanes if taps were counted.
      - moderate
      - 13 to 15 lanes are held to the 8,200-cycle bound, and cells are counted as ``placed_cells``
      - signoff ``goals`` (``report_cycle_margin``) on ``+test=workload``
-     - ``+test=workload`` passes with 7,296 cycles, ``goals`` not run yet
+     - passes at 9c2a70e (7,296 cycles, margin 904)
    * - 10
      - A second pass reads the table one cycle after the first, so its square is accumulated at cycle 14 and three
        added wire stages would give 17.
@@ -143,4 +145,27 @@ sign-off check that has not been made yet is marked as not run.
      - moderate
      - Each reset synchronizer passes assertion as well as release, so a domain enters and leaves reset at one edge
      - ``+test=both_resets``, signoff ``crossings``
-     - ``+test=both_resets`` passes, ``crossings`` not run yet
+     - ``+test=both_resets`` passes; ``crossings`` failed at 9c2a70e for missing entries, which are now listed,
+       not rerun yet
+   * - 18
+     - The output gain had been raised to 2^12 on the assumption that at most a quarter of a layer's power falls on
+       one port. The beams of a TRP need not be orthogonal, and a legal report (T = 1, S = 5, N3 = 35, beams
+       (7, 2), (5, 0), (8, 3), (9, 5)) put 65% of the power on one port, which reached -3315 and was clipped to -2048.
+     - moderate
+     - The gain is back at 2^11, where that case peaks at 1,658, and the specification gives the reason
+     - ``+test=small`` (case "two thirds of the power on one port")
+     - passes
+   * - 19
+     - The core side cleared its received configuration word at the APB reset. A report whose first word was
+       accepted in the third or fourth clk cycle after ``apb_presetn`` fell copied the reset configuration and sent
+       1,216 beats with wrong phases in place of 640.
+     - serious
+     - The core keeps its last word through either reset and clears only the word's valid flag and the handshake
+     - ``+test=apb_reset`` (first word swept across the cycles after the fall)
+     - fix checked with a sweep of the first word at every offset; the bench sweep is being added
+   * - 20
+     - Events carried in the cycles after an APB reset were counted, while the interface said they were lost.
+     - minor
+     - The interface now says that events in that window are lost or counted, and that the order is free
+     - review of the RTL
+     - document corrected
