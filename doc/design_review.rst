@@ -162,7 +162,7 @@ synchronizers, buffer and queue release, event crossings), made by working cases
      - serious
      - The core keeps its last word through either reset and clears only the word's valid flag and the handshake
      - ``+test=apb_reset`` (first word swept across the cycles after the fall)
-     - fix checked with a sweep of the first word at every offset; the bench sweep is being added
+     - passes
    * - 20
      - Events carried in the cycles after an APB reset were counted, while the interface said they were lost.
      - minor

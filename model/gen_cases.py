@@ -20,6 +20,7 @@ MAX_BEATS = 16384
 
 ROLE_NORMAL = 0
 ROLE_SWEEP = 1
+ROLE_WINDOW = 2
 
 
 @dataclass
@@ -344,6 +345,23 @@ def sweep_segments(rng, count):
     return segments
 
 
+def window_segments(rng, count):
+    """Reports sent around an APB reset, on a configuration other than the reset value."""
+    config = model.Config(1, 3, 10, 38)
+    reset_n3 = model.Config().n3
+    segments = []
+    for index in range(count):
+        report = make_report(rng, config, 1)
+
+        # Keep every basis index legal for the reset value of N3 too, so that a wrong copy gives wrong beats
+        for trp in report.trps:
+            for layer in trp.layers:
+                layer.basis = [rng.randrange(reset_n3) for _ in range(4)]
+        note = "APB reset window %d, T 4, L 1, S 10, N3 38" % index
+        segments.append(Segment(config, framed(model.pack_report(report)), note, ROLE_WINDOW))
+    return segments
+
+
 def medium_segments(rng, count):
     config = model.Config(1, 1, 3, 10)
     segments = []
@@ -360,7 +378,7 @@ def run_core_reset(rng):
 
 
 def run_apb_reset(rng):
-    return medium_segments(rng, 10) + sweep_segments(rng, 44)
+    return medium_segments(rng, 10) + sweep_segments(rng, 44) + window_segments(rng, 3)
 
 
 def run_both_resets(rng):

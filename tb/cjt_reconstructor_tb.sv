@@ -17,6 +17,12 @@ module cjt_reconstructor_tb;
   // The configuration word reaches the core well within this many APB cycles after a write
   localparam int CONFIG_SETTLE_CYCLES = 30;
 
+  // A first word may still move up to the fifth clk edge after apb_presetn falls
+  localparam int WINDOW_LAST_EDGE = 5;
+  localparam int WINDOW_FIRST_OFFSET = -2;
+  localparam int WINDOW_LAST_OFFSET = 8;
+  localparam int WINDOW_PHASES = 3;
+
   // An event still crossing to the APB domain may be lost when a reset starts within this time
   localparam real EVENT_MARGIN_NS = 1000.0;
 
@@ -137,6 +143,7 @@ module cjt_reconstructor_tb;
   bit segment_sent [MAX_SEGMENTS];
   bit report_done [MAX_SEGMENTS];
   longint report_done_cycle [MAX_SEGMENTS];
+  real start_times [MAX_SEGMENTS];
 
   // Configuration as written over APB
   logic [31:0] programmed_config;
@@ -421,6 +428,7 @@ module cjt_reconstructor_tb;
     if (entry[65]) begin
       if (enable_expected_zero) note_error($sformatf("segment %0d started while the enable is 0", s));
       segment_started[s] = 1;
+      start_times[s] = $realtime;
       after_core_reset = 0;
       if (segment_beat_count(s) > 0) expected_queue.push_back(s);
     end else if (after_core_reset) begin
@@ -1248,6 +1256,108 @@ module cjt_reconstructor_tb;
     configure_hold = 0;
   endtask
 
+  // Clear a segment's progress so that it can be sent again
+  task automatic rearm_segment(int s);
+    words_accepted[s] = 0;
+    segment_started[s] = 0;
+    segment_sent[s] = 0;
+    report_done[s] = 0;
+  endtask
+
+  // Present a first word for the clk edge offset after apb_presetn falls, the fall at phase within its cycle
+  task automatic apb_reset_window_step(int s, int offset, real phase, output bit accepted, output int start_edge);
+    int lead;
+    real fall_time;
+    string where;
+    where = $sformatf("word for edge %0d, fall at phase %0.1f", offset, phase);
+
+    // Enable the block on the report's configuration
+    wait_traffic_done();
+    rearm_segment(s);
+    if (needs_configure(s)) configure(segment_config(s));
+
+    // Hold the bus and the driver, then align to a clk edge
+    take_apb();
+    driver_hold = 1;
+    push_segment(s);
+    @(posedge clk);
+    lead = (offset > 0 ? offset : 0) + 2;
+
+    // Release the driver just before the falling clk edge at which it presents the word
+    fork
+      begin
+        #((real'(lead - offset) + phase) * period_ns);
+        fall_time = $realtime;
+        apb_presetn = 0;
+        #(2.0 * APB_HALF_PERIOD_NS * APB_RESET_CYCLES);
+        apb_presetn = 1;
+      end
+      begin
+        #((real'(lead) - 0.75) * period_ns);
+        driver_hold = 0;
+      end
+    join
+    apb_busy = 0;
+    apb_cycles(CONFIG_SETTLE_CYCLES);
+
+    // Number the edge of an acceptance before the enable is written again, 1 being the first after the fall
+    accepted = segment_started[s];
+    start_edge = 0;
+    if (accepted) begin
+      start_edge = int'($floor((start_times[s] - fall_time) / period_ns)) + 1;
+      progress($sformatf("%s: accepted at edge %0d", where, start_edge));
+      if (start_edge > WINDOW_LAST_EDGE)
+        note_error($sformatf("segment %0d started at edge %0d after apb_presetn fell", s, start_edge));
+    end else begin
+      progress($sformatf("%s: held off, enabling again", where));
+      configure(segment_config(s));
+      if (!segment_started[s]) note_error($sformatf("segment %0d not started after the enable was written", s));
+    end
+
+    // Compare every beat with the model
+    wait_traffic_done();
+    if (!report_done[s]) note_error($sformatf("segment %0d did not complete", s));
+  endtask
+
+  task automatic apb_reset_window_sweep();
+    real phases [WINDOW_PHASES] = '{0.2, 0.5, 0.8};
+    int reports [$];
+    int accepted_count [WINDOW_LAST_OFFSET - WINDOW_FIRST_OFFSET + 1];
+    int latest_edge;
+    int step;
+    bit accepted;
+    int start_edge;
+    for (int s = 0; s < segment_count; s++) begin
+      if (segment_role(s) == 2) reports.push_back(s);
+    end
+    if (reports.size() == 0) finish_now("no reports for the APB reset window");
+
+    // Sweep every offset at each phase, one reset a step
+    configure_hold = 1;
+    foreach (accepted_count[i]) accepted_count[i] = 0;
+    latest_edge = WINDOW_FIRST_OFFSET - 1;
+    step = 0;
+    foreach (phases[p]) begin
+      for (int offset = WINDOW_FIRST_OFFSET; offset <= WINDOW_LAST_OFFSET; offset++) begin
+        apb_reset_window_step(reports[step % reports.size()], offset, phases[p], accepted, start_edge);
+        if (accepted) begin
+          accepted_count[offset - WINDOW_FIRST_OFFSET]++;
+          if (start_edge > latest_edge) latest_edge = start_edge;
+        end
+        step++;
+      end
+    end
+    configure_hold = 0;
+
+    // Print the accepted offsets
+    for (int offset = WINDOW_FIRST_OFFSET; offset <= WINDOW_LAST_OFFSET; offset++) begin
+      progress($sformatf("word for edge %0d: accepted in %0d of %0d phases", offset,
+                         accepted_count[offset - WINDOW_FIRST_OFFSET], WINDOW_PHASES));
+    end
+    progress($sformatf("APB reset window: %0d steps, latest acceptance at edge %0d after the fall", step,
+                       latest_edge));
+  endtask
+
   task automatic run_apb_reset();
     int traffic_end;
     traffic_end = 0;
@@ -1265,6 +1375,10 @@ module cjt_reconstructor_tb;
 
     progress("APB reset in each cycle of a configuration transfer");
     reset_sweep(1);
+    wait_traffic_done();
+
+    progress("first word of a report in each cycle around the fall of apb_presetn");
+    apb_reset_window_sweep();
   endtask
 
   task automatic run_both_resets();
@@ -1410,6 +1524,7 @@ module cjt_reconstructor_tb;
       segment_sent[i] = 0;
       report_done[i] = 0;
       report_done_cycle[i] = 0;
+      start_times[i] = 0.0;
     end
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
