@@ -336,7 +336,7 @@ proc chain_loads {net} {
 set visited [dict create]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_out [string map {\\ {}} [format {scan_out[%d]} $chain]]
-  set net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set net [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]
   set length 0
   set domains {}
   set ends {}

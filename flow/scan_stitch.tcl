@@ -64,13 +64,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set ordered [serpentine [lindex $chains $chain] $column_width]
   set ordered [swap_off_end $ordered 0 1]
   set ordered [swap_off_end $ordered [expr {[llength $ordered] - 1}] -1]
-  set previous [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set previous [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]
   foreach inst $ordered {
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set output [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set output [$block findBTerm [format {scan_out[%d]} $chain]]
   set tie_net [$output getNet]
   $output disconnect
   $output connect $previous

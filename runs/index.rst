@@ -43,6 +43,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations
      - 10,486 (cells and macros)
+   * - synthesis with bus ports kept, through placement (:doc:`signoff-first`, second attempt)
+     - working tree after 2daaa2d with the scan-port lookup fix
+     - detailed placement, floorplan check, signoff --early
+     - +85.4
+     - 0
+     - \-
+     - \-
+     - \-
+     - 53,641 placed cells
    * - first full sign-off run (:doc:`signoff-first`)
      - 9c2a70e
      - GDS, full signoff

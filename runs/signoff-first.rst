@@ -70,3 +70,15 @@ The clock-tree script held the port registers to the same window as signoff's ``
 repeated a check that signoff makes. It now reports those figures without judging them, and passes on the same
 database (clk: 156 port registers from -35.7 to +18.1 ps around the mean; apb_pclk: skew 0.3 ps).
 Every failure stands in ``signoff/pending`` with its cause.
+
+Second attempt
+--------------
+
+A second ``make signoff`` from a clean clone of commit 08a3079, which carried the synthesis change that keeps the bus
+ports, stopped in global placement::
+
+   Error: global_place.tcl, 13 invalid command name "NULL"
+
+The scan stitcher looked up the scan ports by their escaped bit names (``scan_in\[0\]``), which exist only when the
+ports are split. It and the floorplan check now look them up as ``scan_in[0]``. A run of synthesis through placement
+and ``make check-floorplan`` with the fix is recorded in the run table; no third full run was made.

@@ -38,7 +38,7 @@ module cjt_scan_shift_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
-  // The netlist names its ports bit by bit, so the connections are generated from its port list.
+  // The netlist may name its ports bit by bit, so the connections are generated from its port list.
   cjt_reconstructor dut (
 `include "cjt_scan_ports.svh"
   );
