@@ -21,8 +21,10 @@ SS, TT and FF with extracted parasitics, and routing, LVS, the grid, clocks and 
 RTL freeze is declared at commit eefa57b. From it on, an RTL change needs a reason from a report, a review or a
 failing test. The RTL of eefa57b differs from that of the full run (commit 9c2a70e) in two fixes that a review of the
 architecture changes found: the core keeps its configuration word through an APB reset, and the output gain is back at
-2^11. Neither has been through a full sign-off run yet, and the synthesis change that keeps the bus ports (after
-9c2a70e) has been run only through the floorplan.
+2^11. Neither has been through a full sign-off run yet. The synthesis change that keeps the bus ports (after 9c2a70e)
+has been run through placement, the floorplan check and `signoff --early` (placed WNS +85.4 ps, 53,641 placed cells);
+a second clean `make signoff` stopped in placement on the scan-port names that this change altered, which are now
+fixed, and no third full run has been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
