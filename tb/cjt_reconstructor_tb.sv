@@ -777,7 +777,7 @@ module cjt_reconstructor_tb;
     join
   endtask
 
-  // Traffic helpers
+  // Traffic tasks
 
   task automatic push_segment(int s);
     send_queue.push_back(s);
