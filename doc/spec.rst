@@ -941,9 +941,9 @@ edge, at least two tracks apart. The north edge and the part of the east edge be
 Power grid
 ==========
 
-The standard-cell rails run on M1 and M2 along the rows. M5 straps tie the rails to the M8 and M9 mesh through via
-stacks, and a denser M5 grid over each SRAM ties its M4 supply stripes to M8. M1 to M7 carry signals, and M7 is the
-top signal layer. The supply pins are the M9 straps. The SoC feeds the block at both ends of each M9 strap, which is
+The standard-cell rails run on M1 and M2 along the rows. Straps on every layer from M5 to M9 tie the rails to the M8
+and M9 mesh, each layer joined only to the next, and a denser M5 grid over each SRAM ties its M4 supply stripes to the
+M6 straps that cross the macro. M1 to M7 carry signals, and M7 is the top signal layer. The supply pins are the M9 straps. The SoC feeds the block at both ends of each M9 strap, which is
 harsher than a feed along the whole strap.
 
 .. list-table::
@@ -960,12 +960,20 @@ harsher than a feed along the whole strap.
      - 0.018 um, one rail at each row boundary, alternately VDD and VSS (0.54 um pitch for each net)
    * - M5
      - vertical
-     - Straps over the core, connected to M2 and M8
+     - Straps over the core, connected to M2 and M6
      - 0.12 um, VDD and VSS 0.072 um apart, 5.4 um pitch
    * - M5
      - vertical
-     - Straps over each SRAM and its 2 um halo, connected to the macro's M4 stripes and to M8
+     - Straps over each SRAM and its 2 um halo, connected to the macro's M4 stripes and to M6
      - 0.12 um, 2.16 um pitch
+   * - M6
+     - horizontal
+     - Straps over the core and the SRAMs, connected to M5 and M7
+     - 0.288 um, VDD and VSS 0.096 um apart, 10.8 um pitch
+   * - M7
+     - vertical
+     - Straps, connected to M6 and M8
+     - 0.544 um, VDD and VSS 0.256 um apart, 10.8 um pitch
    * - M8
      - horizontal
      - Mesh
@@ -976,8 +984,12 @@ harsher than a feed along the whole strap.
      - 1.6 um, VDD and VSS 0.4 um apart, 10.8 um pitch
 
 The M9 straps and their pins are kept out of the keep-out, so the three M9 straps in its columns end 1 um below it
-and are fed from the south only. The via stacks from M5 to M8 and the M8 to M9 vias are given an explicit cut pitch
-(0.078 and 0.114 um), because the generator otherwise places the cuts closer than the rule deck allows.
+and are fed from the south only. The M6 to M7 and the M8 to M9 vias are given an explicit cut pitch (0.078 and 0.114
+um), because the generator otherwise places the cuts closer than the rule deck allows. The grid first ran via stacks
+straight from M5 to M8; the full sign-off run of commit 9c2a70e found their M6 landing pads, as tall as the 1.6 um M8
+strap, wider than the deck's 640 nm for M6 (M6.W.2, 174 markers) and V7 cuts at the pad ends without M7 enclosure
+(V7.M7.EN.1, 53 markers), so each layer now has straps of its own. Run through the kit's rule deck on the grid alone
+(layers V4 to M9 of a layout streamed after the grid stage), the present grid gave neither marker.
 
 The static IR drop limit is 3% on each rail. The power check adds an assumed 1.5 mW for each SRAM macro (an estimate)
 to the SRAM power in the Liberty views, so the straps over each macro are sized for both. With per-access clock
