@@ -100,7 +100,27 @@ module cjt_octant_table (
     9'd511, 9'd511, 9'd511, 9'd511, 9'd511, 9'd511, 9'd511, 9'd511, 9'd511
   };
 
-  assign sine = SINE[9*address +: 9];
-  assign cosine = COSINE[9*address +: 9];
+  // Read both tables through one tree of 2:1 selections, a level for each address bit, from constant entries.
+  // Entries past angle 512 read as zero. A part-select at 9 * address would be a 4,617-bit shifter for each table
+  // when the RTL is read as generic gates (about 137,000 cells a lane, against about 18,000 for the tree).
+  localparam int ENTRIES = 513;
+  localparam int LEVELS = 10;
+
+  genvar level, node;
+  for (level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int NODES = (1 << LEVELS) >> level;
+    logic [17:0] word [NODES];
+    for (node = 0; node < NODES; node++) begin : g_node
+      if (level == 0 && node < ENTRIES) begin : g_entry
+        assign word[node] = {SINE[9 * node +: 9], COSINE[9 * node +: 9]};
+      end else if (level == 0) begin : g_empty
+        assign word[node] = '0;
+      end else begin : g_select
+        assign word[node] = address[level - 1] ? g_level[level - 1].word[2 * node + 1] : g_level[level - 1].word[2 * node];
+      end
+    end
+  end
+
+  assign {sine, cosine} = g_level[LEVELS].word[0];
 
 endmodule
