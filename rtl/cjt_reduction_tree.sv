@@ -31,6 +31,8 @@ module cjt_reduction_tree #(
   logic [21:0] carry_i;
   logic [21:0] sum_q;
   logic [21:0] carry_q;
+  logic [21:1] carry_i_held;
+  logic [21:1] carry_q_held;
   logic [21:0] total_i;
   logic [21:0] total_q;
 
@@ -133,9 +135,9 @@ module cjt_reduction_tree #(
     always_ff @(posedge clk) begin
       if (central_load) begin
         sum_i <= sum_i_next;
-        carry_i <= carry_i_next;
+        carry_i_held <= carry_i_next[21:1];
         sum_q <= sum_q_next;
-        carry_q <= carry_q_next;
+        carry_q_held <= carry_q_next[21:1];
       end
     end
   end else begin : one_pass
@@ -169,11 +171,17 @@ module cjt_reduction_tree #(
 
     always_ff @(posedge clk) begin
       sum_i <= sum_i_next;
-      carry_i <= carry_i_next;
+      carry_i_held <= carry_i_next[21:1];
       sum_q <= sum_q_next;
-      carry_q <= carry_q_next;
+      carry_q_held <= carry_q_next[21:1];
     end
   end
+
+  // A carry-save carry is shifted up one place, so its bit 0 is always zero and has no register. Held in a register
+  // without reset, that bit would keep its power-up value until the first load, which synthesis removes and the RTL
+  // would not.
+  assign carry_i = {carry_i_held, 1'b0};
+  assign carry_q = {carry_q_held, 1'b0};
 
   // Add the carries and drop 6 bits (stage 10)
   assign total_i = sum_i + carry_i;

@@ -60,7 +60,7 @@ The test command is
     make ci
 
 It runs the model's self-check, regenerates the test cases and fails if they differ from the committed ones, runs
-the lane bench over all 4,096 phases, runs `signoff run signoff/cjt_reconstructor.toml --only lock,design,bench,mutants`,
+the lane bench over all 4,096 phases, runs `signoff run signoff/cjt_reconstructor.toml --only lock,design,bench,coverage,mutants`,
 runs the flow through detailed placement, holds the placed design to the floorplan and scan targets
 (`make check-floorplan`) and runs `signoff --early` on the placed database. `.ci/run` calls it.
 
