@@ -33,6 +33,23 @@ if {[catch {check_placement -verbose} message]} {
 route_globally -end_incremental
 puts "flow: check_placement is clean"
 
+# Repair hold a second time on the new routes
+# Legalizing the first round's buffers took about 9 ps of hold at FF in the run of 11603ff (15.0 to 5.7 ps), and the
+# final extraction another 4, which left scan inputs at +1.5 ps. The second round repairs only what the move cost.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_dont_use [get_lib_cells */*_75t_SL]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+unset_dont_use [get_lib_cells */*_75t_SL]
+set_dont_use_cells
+detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  fail "check_placement is not clean after the second hold repair: $message"
+}
+route_globally -end_incremental
+puts [format "flow: after the second hold repair, setup %.1f ps at %s, hold %.1f ps at %s" \
+  [sta::worst_slack -max -scene $slow_corner] $slow_corner [sta::worst_slack -min -scene $fast_corner] $fast_corner]
+
 save_checkpoint 5_3_global_route
 write_guides $flow_dir/5_3_global_route.guide
 

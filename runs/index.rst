@@ -61,6 +61,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations, 227 DRC markers
      - 10,564 (8,176 cells and 2,388 macros)
+   * - second full sign-off run (:doc:`signoff-second`)
+     - 11603ff
+     - GDS, full signoff
+     - +48.0
+     - 0
+     - +1.5 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 11,016 (8,629 cells and 2,388 macros)
 
 .. toctree::
    :hidden:
@@ -71,3 +80,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    mutants
    route
    signoff-first
+   signoff-second
