@@ -164,9 +164,9 @@ SIGNOFF_CONFIG := signoff/cjt_reconstructor.toml
 TEST_DIR := build/test
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS)
 
-.PHONY: test test-model test-lane test-cases ci ci-function ci-flow ci-early
+.PHONY: test test-model test-lane test-cases test-tree ci ci-function ci-flow ci-early
 
-test: test-model test-cases test-lane
+test: test-model test-cases test-lane test-tree
 
 test-model:
 	python3 model/cjt_model.py
@@ -182,6 +182,18 @@ test-lane:
 	  tb/cjt_term_lane_tb.sv > $(TEST_DIR)/lane_build.log 2>&1 || { tail -20 $(TEST_DIR)/lane_build.log; exit 1; }
 	$(TEST_DIR)/lane/lane_tb | tee $(TEST_DIR)/lane.log | tail -3
 	@grep -q "^BENCH PASS" $(TEST_DIR)/lane.log && ! grep -q "BENCH FAIL" $(TEST_DIR)/lane.log
+
+# Prove that the reduction tree's unregistered carry bits are zero, at 12 and 16 lanes, and that the proof fails
+# when it claims one bit more
+test-tree:
+	@mkdir -p $(TEST_DIR)
+	env NUM_LANES=12 PROVE_BITS=3 $(YOSYS) -c scripts/tree_carry.tcl
+	env NUM_LANES=16 PROVE_BITS=3 $(YOSYS) -c scripts/tree_carry.tcl
+	@if env NUM_LANES=12 PROVE_BITS=4 $(YOSYS) -l $(TEST_DIR)/tree_carry_bad.log -c scripts/tree_carry.tcl > /dev/null 2>&1; then \
+	  echo "tree carry: the proof also passed for bit 3, so it proves nothing"; exit 1; \
+	elif grep -q "model found: FAIL" $(TEST_DIR)/tree_carry_bad.log; then \
+	  echo "tree carry: the proof fails for bit 3, as it must"; \
+	else echo "tree carry: the proof for bit 3 stopped without a counterexample"; tail -5 $(TEST_DIR)/tree_carry_bad.log; exit 1; fi
 
 # Continuous integration: function, then the flow through placement with the early sign-off run
 

@@ -31,8 +31,8 @@ module cjt_reduction_tree #(
   logic [21:0] carry_i;
   logic [21:0] sum_q;
   logic [21:0] carry_q;
-  logic [21:1] carry_i_held;
-  logic [21:1] carry_q_held;
+  logic [21:3] carry_i_held;
+  logic [21:3] carry_q_held;
   logic [21:0] total_i;
   logic [21:0] total_q;
 
@@ -135,9 +135,9 @@ module cjt_reduction_tree #(
     always_ff @(posedge clk) begin
       if (central_load) begin
         sum_i <= sum_i_next;
-        carry_i_held <= carry_i_next[21:1];
+        carry_i_held <= carry_i_next[21:3];
         sum_q <= sum_q_next;
-        carry_q_held <= carry_q_next[21:1];
+        carry_q_held <= carry_q_next[21:3];
       end
     end
   end else begin : one_pass
@@ -171,17 +171,23 @@ module cjt_reduction_tree #(
 
     always_ff @(posedge clk) begin
       sum_i <= sum_i_next;
-      carry_i_held <= carry_i_next[21:1];
+      carry_i_held <= carry_i_next[21:3];
       sum_q <= sum_q_next;
-      carry_q_held <= carry_q_next[21:1];
+      carry_q_held <= carry_q_next[21:3];
     end
   end
 
-  // A carry-save carry is shifted up one place, so its bit 0 is always zero and has no register. Held in a register
-  // without reset, that bit would keep its power-up value until the first load, which synthesis removes and the RTL
-  // would not.
-  assign carry_i = {carry_i_held, 1'b0};
-  assign carry_q = {carry_q_held, 1'b0};
+  // The centre's carry has its bits 2 to 0 at zero, so they have no register. Bit 0 is a carry-save carry's shifted-in
+  // zero. Bits 1 and 2 are majorities whose inputs at bits 0 and 1 are all zero but one: the rows at the last two
+  // levels are carries, quadrant carries (zero below bit 10) and, in the two-pass form, the held carry, whose low
+  // bits are these same zeros. Held in registers without reset, these bits kept their power-up values until the first
+  // load, where a flattened reading of the RTL has constants and the hierarchical netlist had registers.
+  assign carry_i = {carry_i_held, 3'b0};
+  assign carry_q = {carry_q_held, 3'b0};
+
+  always @(posedge clk) begin
+    assert (carry_i_next[2:0] == 3'd0 && carry_q_next[2:0] == 3'd0);
+  end
 
   // Add the carries and drop 6 bits (stage 10)
   assign total_i = sum_i + carry_i;
