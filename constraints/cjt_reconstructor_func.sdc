@@ -13,11 +13,21 @@ set_case_analysis 0 [get_ports scan_mode]
 
 source /opt/signoff/sdc.tcl
 
+# Hold margin on input ports, for the flow only
+# The flow's repair stages set ::input_hold_margin so that inputs arrive that much earlier for hold; sign-off and the
+# reports read this file without it, at 0. Input ports lost 16 to 19 ps of hold from global route to extraction in
+# the run of 2cf78ab.
+if {[info exists ::input_hold_margin]} {
+  set input_min [expr {-$::input_hold_margin}]
+} else {
+  set input_min 0
+}
+
 # Report input from the UCI decoder
 set core_outside [at_mean_arrival clk]
 set report_inputs [get_ports {report_valid report_data* report_first report_last}]
 set_input_delay {*}$core_outside -max 400 $report_inputs
-set_input_delay {*}$core_outside -min 0 $report_inputs
+set_input_delay {*}$core_outside -min $input_min $report_inputs
 set_output_delay {*}$core_outside -max 400 [get_ports report_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports report_ready]
 
@@ -26,14 +36,14 @@ set precoder_outputs [get_ports {precoder_valid precoder_data* precoder_last}]
 set_output_delay {*}$core_outside -max 500 $precoder_outputs
 set_output_delay {*}$core_outside -min 0 $precoder_outputs
 set_input_delay {*}$core_outside -max 500 [get_ports precoder_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports precoder_ready]
+set_input_delay {*}$core_outside -min $input_min [get_ports precoder_ready]
 
 # APB
 set apb_outside [at_mean_arrival apb_pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -min $input_min $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
@@ -42,11 +52,11 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_ports
-set_input_delay {*}$core_outside -min 0 $core_scan_ports
+set_input_delay {*}$core_outside -min $input_min $core_scan_ports
 set_output_delay {*}$core_outside -max 500 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 5000 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_outside -min $input_min [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_outside -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 

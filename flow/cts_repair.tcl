@@ -7,6 +7,8 @@ source flow/stage.tcl
 # With the tree built, the SDC takes the port delays from the register nearest the mean clock arrival.
 load_checkpoint 5_1_cts [list $slow_corner $fast_corner]
 set ::clock_tree_built 1
+# Repair input hold with 20 ps of margin beyond the SDC's (see the func SDC)
+set ::input_hold_margin 20
 read_constraints func
 set_parasitics_estimate
 set_wire_rc -clock -layer M5

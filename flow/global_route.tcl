@@ -5,6 +5,8 @@ source flow/stage.tcl
 
 load_checkpoint 5_2_cts_repair [list $slow_corner $fast_corner]
 set ::clock_tree_built 1
+# Repair input hold with 20 ps of margin beyond the SDC's (see the func SDC)
+set ::input_hold_margin 20
 read_constraints func
 set_parasitics_estimate
 

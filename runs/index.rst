@@ -70,6 +70,24 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations, 0 DRC markers judged
      - 11,016 (8,629 cells and 2,388 macros)
+   * - second hold repair at global route, on the netlist of e8d00f6 (:doc:`signoff-third`)
+     - e8d00f6 with the change of 3396294
+     - global route
+     - +27.0
+     - 0
+     - +14.8 at FF
+     - 0
+     - \-
+     - \-
+   * - third full sign-off run (:doc:`signoff-third`)
+     - e8d00f6
+     - GDS, full signoff
+     - +51.9
+     - 0
+     - -0.2 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 10,970 (8,582 cells and 2,388 macros)
 
 .. toctree::
    :hidden:
@@ -81,3 +99,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    route
    signoff-first
    signoff-second
+   signoff-third
