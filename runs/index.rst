@@ -88,6 +88,24 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations, 0 DRC markers judged
      - 10,970 (8,582 cells and 2,388 macros)
+   * - fourth full sign-off run (:doc:`signoff-final`)
+     - 2cf78ab
+     - GDS, full signoff
+     - +44.2
+     - 0
+     - -3.3 at SS, -1.0 at FF (input ports)
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 10,972 (8,584 cells and 2,388 macros)
+   * - fifth full sign-off run, SIGNOFF PASS (:doc:`signoff-final`)
+     - 7996167
+     - GDS, full signoff
+     - +41.7
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 10,986 (8,598 cells and 2,388 macros)
 
 .. toctree::
    :hidden:
@@ -100,3 +118,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    signoff-first
    signoff-second
    signoff-third
+   signoff-final
