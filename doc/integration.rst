@@ -90,27 +90,30 @@ Scan
 Each instance has eight chains, seven on ``clk`` (``scan_in[6:0]``) and one on ``apb_pclk`` (``scan_in[7]``), shifted
 at 100 MHz with both clocks driven by the tester. The data inverts at each stage, because ASAP7's scan flip-flop has
 only an inverted output. In ``scan_mode`` the reset synchronizers are bypassed, so the tester controls the internal
-resets from ``rst_n`` and ``apb_presetn``. The chains hold 6,069 flip-flops.
+resets from ``rst_n`` and ``apb_presetn``. The chains hold 6,088 flip-flops (final netlist of commit 7996167).
 
 =========  ==============  ==============
 Chain      Clock           Flip-flops
 =========  ==============  ==============
-0 to 5     ``clk``         850 each
-6          ``clk``         846
+0 to 5     ``clk``         853 each
+6          ``clk``         847
 7          ``apb_pclk``    123
 =========  ==============  ==============
 
-The lengths are those of the 12-lane placement and can change by a few flip-flops when the netlist changes.
+The lengths are those of the final netlist of commit 7996167 (scan shift simulation in its ``make signoff``) and can
+change by a few flip-flops when the netlist changes.
 
 
 Placement and power
 ===================
 
-The die is 180.09 x 129.87 um, a core of 175.77 x 125.55 um with a margin of 2.16 um on each side, as built by the
-12-lane placement. The outline is fixed at RTL freeze, which has not been declared yet. The pins of each edge are
-listed in the Specification, section Pins. An 18 x 18 um keep-out at the northeast corner is left for the die's
-process and thermal monitor, with no cells, pins or M1 to M7 routing of the block. Whether the LEF leaves M1 to M7
-open there for the monitor's wiring is to be confirmed when the LEF is built.
+The die is 183.114 x 132.030 um, a core of 178.794 x 127.710 um with a margin of 2.16 um on each side, as built by
+the full run of commit 7996167 (RTL freeze was declared at eefa57b). The pins of each edge are listed in the
+Specification, section Pins. An 18 x 18 um keep-out at the northeast corner is left for the die's process and thermal
+monitor, with no cells, pins or M1 to M7 routing of the block; a VDD strap on M8 crosses it. The LEF of that run does
+not leave it open: ``write_abstract_lef -bloat_occupied_layers`` obstructs M1 to M9 over the whole block, keep-out
+included. A parent that wires the monitor into the keep-out needs an abstract with the keep-out cut out of the M1 to
+M7 obstructions, which the flow does not build yet.
 
 The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so no SoC signal may be routed across it. Place
 an instance in R0, MX, MY or R180, which keep the layer directions. Mirroring moves the pin edges and the keep-out
@@ -138,23 +141,23 @@ The Makefile builds the following views from the final run.
      - Status
    * - GDS
      - Final layout
-     - not built yet
+     - built by ``make signoff`` (``build/views/``)
    * - LEF
      - Abstract with the outline, pins, obstructions and the keep-out
-     - not built yet
+     - built; obstructs the keep-out too (see Placement and power)
    * - Liberty
      - Timing model of the block at the slow, typical and fast corners, with the SRAM-based figures marked as
        estimates
-     - not built yet
+     - built at SS and FF, each in a session of its own; no typical view yet
    * - Netlist
      - Final gate-level Verilog, with the scan chains stitched
-     - not built yet
+     - built
    * - SPEF
      - Parasitics extracted from the final layout
-     - not built yet
+     - built, at SS and FF
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
-     - not built yet
+     - Constraints for the ``func`` mode, as the flow wrote them; ``shift`` is in ``constraints/``
+     - built
 
 The timing and power reports come with the signoff run, and the figures that rest on the typical-only SRAM views are
 marked there as estimates.

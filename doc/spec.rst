@@ -1063,9 +1063,12 @@ typical view. Long paths are fixed in the RTL until placed slack at SS, with sca
 uncertainty, is within about 50 ps of the period. The known pressure points are the lane outputs into the center,
 the 48-bit phase word to each lane, and the one-cycle accumulator.
 
-The trial placement of the 12-lane design (commit f60828a) meets setup at SS with ideal clocks, with a WNS of +84.8 ps
-and no SLVT cell. Its worst paths lie in the unpacker's parser (861 ps arrival), and no datapath stage is among the
-ten worst. Hold, the FF corner and the clock tree have not been timed yet.
+The trial placement of the 12-lane design (commit f60828a) met setup at SS with ideal clocks, with a WNS of +84.8 ps
+and no SLVT cell, its worst paths in the unpacker's parser (861 ps arrival). The routed design of commit 7996167,
+timed by signoff with extracted parasitics, has setup slack of +41.7 ps at SS (``u_unpacker.u_parser``) and hold
+slack of +7.1 ps at FF, in ``func`` and ``shift``, with no SLVT cell. The flow repairs input-port hold with 20 ps
+beyond this SDC's budget (``::input_hold_margin``), because global-route estimates put those paths 16 to 19 ps
+better than extraction did.
 
 
 Verification
@@ -1073,7 +1076,7 @@ Verification
 
 The specification and the Python reference model come first. The model is bit-exact, defines each rounding and
 generates the test cases in ``tests/cases/``. The self-checking testbench ``cjt_reconstructor_tb`` is written from
-the specification by an engineer other than the RTL's author. It compares each output beat with the model's and
+the specification, apart from the RTL. It compares each output beat with the model's and
 asserts the valid and ready rules of both streams. Its runs are selected by ``+test=NAME``.
 
 .. list-table::

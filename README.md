@@ -62,6 +62,8 @@ Limits and weaknesses that stand, though no check fails on them:
 - Three mutant survivors change no output (runs/mutants).
 - The new power grid was checked against the kit's deck only on its own layers before the full runs (runs/, second
   run); the full runs' `drc` is what judges it.
+- The hand-off LEF obstructs M1 to M9 over the whole block, the monitor's keep-out included, and the Liberty views
+  exist at SS and FF only (doc/integration, Hand-off views).
 
 ## Checks
 
