@@ -89,7 +89,8 @@ clock-pin slew (which the SDC does not limit, so it reports that and passes) and
 was seen to fail once on a bad input. It takes about 50 minutes on 8 threads. `make signoff SIGNOFF_ARGS=--record`
 writes `runs/signoff.csv`; without it, signoff's `record` check compares the run's main figures with that file.
 
-What passes in CI (`make ci` on a clean clone of the landed commit, CI_RESULT):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 9190a3d with an empty HOME: exit 0 in
+10.5 minutes on this machine):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants`, with three survivors that change no
   output (runs/).
