@@ -30,3 +30,7 @@ The other three change no output, so no test can catch them:
   clock power changes.
 
 The mutant check could not prove these three equal within its time limit. They stay listed as survivors here.
+
+In the full sign-off runs from commit 11603ff on, the same three are the only survivors (93.3% of all mutants and
+95.0% of the control mutants caught in the run of 7996167). The resend mutant is numbered 21 there, since the RTL
+changes after freeze moved the draw's numbering; its text is the same.
