@@ -106,6 +106,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations, 0 DRC markers judged
      - 10,986 (8,598 cells and 2,388 macros)
+   * - repeat full run without --record, SIGNOFF PASS with record (:doc:`signoff-final`)
+     - 6980e47
+     - GDS, full signoff
+     - +41.7
+     - 0
+     - +7.1 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 10,986 (8,598 cells and 2,388 macros)
 
 .. toctree::
    :hidden:

@@ -91,3 +91,18 @@ The project's own checks in the same ``make signoff``::
    CLOCK SLEW N/A         the SDC sets no set_max_transition -clock_path
    THROUGHPUT PASS        12 lanes, 7,296 cycles per report, bound 8,200, margin 904
    PROJECT CHECKS PASS
+
+Repeat run, commit 6980e47
+--------------------------
+
+``make signoff THREADS=8`` without ``--record``, from a clean clone of commit 6980e47 (the same RTL, constraints and
+flow as 7996167, with documents and ``runs/signoff.csv`` added), took 48 minutes and gave the same figures::
+
+   figures: bench_lanes=12 bench_report_cycles=7296 synth_cells=55014 die_area_um2=24177 core_area_um2=22834
+   cell_area_um2=8598 wire_length_um=2.4897e+05 power_mw=38.571 period_ns=1 setup_slack_ns=0.0417
+   hold_slack_ns=0.007064 timed_endpoints=25462 exceptions=14 excepted_endpoints=160 max_delays_ns=11
+   report_cycle_margin=904
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cjt_reconstructor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks passed again (PROJECT CHECKS PASS).

@@ -18,7 +18,9 @@ rebuilt the design from synthesis to GDS and the hand-off views, and `signoff` (
 checks that apply, in `func` and `shift` at SS, TT and FF; frozen, antenna, rebuilt, levels, faults and record were
 not applicable (record because that run wrote `runs/signoff.csv`). The project's own checks passed in the same run.
 `signoff/pending` is empty and has been removed. The figures below come from that run (runs/, fourth and fifth
-runs); later commits change only documents and records.
+runs); later commits change only documents and records. A repeat `make signoff THREADS=8` without `--record`, from a
+clean clone of commit 6980e47, gave the same figures and SIGNOFF PASS with 29 checks passed, `record` among them
+(48 minutes).
 
 RTL freeze was declared at commit eefa57b. Three RTL changes came after it, each from a sign-off report:
 
