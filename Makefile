@@ -7,7 +7,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 FLOW_DIR ?= build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 export FLOW_HOME THREADS FLOW_DIR RTL_FILES
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -103,8 +105,17 @@ $(FLOW_DIR)/5_2_cts_repair.odb: $(FLOW_DIR)/5_1_cts.odb flow/cts_repair.tcl flow
 $(FLOW_DIR)/5_3_global_route.odb: $(FLOW_DIR)/5_2_cts_repair.odb flow/global_route.tcl flow/stage.tcl $(COMMON) $(SDC)
 	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
 
+# A functional ECO takes the routed database of an earlier release in place of the route
+ECO_START ?=
+ECO_SCRIPTS ?=
+
+ifeq ($(ECO_START),)
 $(FLOW_DIR)/5_4_detail_route.odb: $(FLOW_DIR)/5_3_global_route.odb flow/detail_route.tcl $(COMMON)
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+else
+$(FLOW_DIR)/5_4_detail_route.odb: $(ECO_START) $(FLOW_DIR)/1_synth.v $(ECO_SCRIPTS) $(COMMON) $(SDC)
+	$(call run_stage,functional_eco,env ECO_START=$(ECO_START) $(OPENROAD) $(firstword $(ECO_SCRIPTS)))
+endif
 
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/5_4_detail_route.odb flow/eco.tcl flow/stage.tcl $(COMMON) $(SDC)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
@@ -134,8 +145,12 @@ ACTIVITY_DIR := $(FLOW_DIR)/activity
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 export VIEWS_DIR
 
+SHIFT_MODEL_CORNERS := SS FF
+SHIFT_MODELS := $(foreach corner,$(SHIFT_MODEL_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+  $(SHIFT_MODELS) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_REPORTS)/timing_$(mode)_$(corner).txt)) \
   $(VIEW_REPORTS)/power_TT.txt
@@ -156,14 +171,18 @@ $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/6_final.odb
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FLOW_DIR)/6_final.odb flow/views_sdc.tcl $(COMMON) $(SDC)
 	$(call run_stage,views_sdc_$*,env MODE=$* $(OPENROAD) flow/views_sdc.tcl)
 
-# Timing models, one session for each corner; the slow one also writes the abstract
+# Timing models, one session for each mode and corner; the slow functional one also writes the abstract
 $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN).lef &: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN)_func.sdc \
   flow/views.tcl $(COMMON)
-	$(call run_stage,views_SS,env CORNER=SS $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_SS,env MODE=func CORNER=SS $(OPENROAD) flow/views.tcl)
 
 $(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/views.tcl $(COMMON)
-	$(call run_stage,views_$*,env CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_$*,env MODE=func CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(SHIFT_MODELS): $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+  flow/views.tcl $(COMMON)
+	$(call run_stage,views_shift_$*,env MODE=shift CORNER=$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(FLOW_DIR)/6_final.odb flow/views_scan.tcl $(COMMON)
 	$(call run_stage,views_scan,$(OPENROAD) flow/views_scan.tcl)
@@ -179,9 +198,10 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # Workload activity on the final netlist, then power and IR drop at TT
 $(ACTIVITY_DIR)/workload.saif: $(FLOW_DIR)/6_final.odb flow/power_activity.py scripts/scan_shift.py scripts/netlist.py \
-  tb/cjt_reconstructor_tb.sv tb/cjt_stream_checker.sv $(wildcard tb/models/*.sv) $(wildcard tests/cases/workload_*.hex)
+  $(TB_DIR)/cjt_reconstructor_tb.sv $(TB_DIR)/cjt_stream_checker.sv $(wildcard $(TB_DIR)/models/*.sv) \
+  $(wildcard tests/cases/workload_*.hex)
 	$(call run_stage,views_activity,python3 flow/power_activity.py --netlist $(FLOW_DIR)/6_final.v --work $(ACTIVITY_DIR) \
-	  --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME))
+	  --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR))
 
 $(VIEW_REPORTS)/power_TT.txt $(VIEW_REPORTS)/ir_drop_TT.txt &: $(FLOW_DIR)/6_final.odb $(ACTIVITY_DIR)/workload.saif \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/views_power.tcl $(COMMON)
@@ -244,8 +264,9 @@ test-tree:
 
 ci: test ci-function ci-flow
 
-ci-function:
+ci-function: eco1-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/ci/eco1
 
 ci-flow: place check-floorplan ci-early
 
@@ -255,6 +276,7 @@ ci-early: $(FLOW_DIR)/4_3_detail_place.odb
 # Full sign-off: the layout to GDS, the views, the signoff command and the project's own checks
 
 include scripts/signoff.mk
+include eco/eco1.mk
 
 # RELEASE=1 applies the release bars, with or without SIGNOFF_ARGS
 SIGNOFF_ARGS ?=

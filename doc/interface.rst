@@ -143,7 +143,8 @@ The APB4 slave is on ``apb_pclk``.
    * - ``apb_pprot``
      - in
      - 3
-     - Ignored
+     - Protection. Bit 0 = 1 marks a privileged access, and only privileged writes take effect. Bits 2 and 1 are
+       ignored.
    * - ``apb_prdata``
      - out
      - 32
@@ -261,6 +262,14 @@ read 0, and writes to them are ignored. Reads have no side effects.
 An access to an unmapped or misaligned address (``apb_paddr[1:0]`` other than 0) and a write to ID, REPORTS or
 MALFORMED end with ``apb_pslverr`` = 1. Such an access has no effect, and a read returns 0.
 
+A write with ``apb_pprot[0]`` = 0 (unprivileged) to any address also ends with ``apb_pslverr`` = 1 and has no effect.
+No register and no W1C bit changes, and no configuration transfer to the core starts, so a privileged write to CTRL
+or CONFIG made at once after it reaches the core within the idle bound given in `Configuration`_. Reads are
+served alike for every ``apb_pprot`` value.
+
+Release 1.0 ignores ``apb_pprot``, so in it an unprivileged write takes effect like a privileged one. Release 1.1
+adds the rule above and changes nothing else at the ports or in the register map.
+
 ID (0x000)
 ----------
 
@@ -357,8 +366,8 @@ Configuration
 
 The core works on one configuration word of 14 bits: ``enable`` from CTRL, and ``num_trp_m1``, ``num_subbands`` and
 ``n3`` from CONFIG. The APB side sends the whole word to the core by a handshake. A transfer starts after the APB
-reset ends, after each write to CTRL or CONFIG, and whenever the core requests a word, which it does from a reset of
-either domain until a word has arrived. A write made while a transfer is in flight is sent by a further transfer once
+reset ends, after each privileged write to CTRL or CONFIG, and whenever the core requests a word, which it does from
+a reset of either domain until a word has arrived. A write made while a transfer is in flight is sent by a further transfer once
 the first is complete. A register write never waits for the core.
 
 The core keeps the last word it has received. When the first word of a report is accepted, the core copies that word

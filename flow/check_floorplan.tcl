@@ -166,8 +166,24 @@ check {$utilization <= 0.50} [format "utilization at floorplan %.2f%% over the f
 check {abs($width / $height - 1.4) <= 0.01} [format "core %.3f x %.3f um, aspect %.3f (1.4 target)" $width $height [expr {$width / $height}]]
 set rows [expr {$height / $row_height}]
 set sites [expr {$width / $site_width}]
-check {abs($rows - round($rows)) < 1e-6 && abs($sites - round($sites)) < 1e-6} \
-  [format "core is %d whole rows and %d whole sites" [expr {round($rows)}] [expr {round($sites)}]]
+check {abs($rows - round($rows)) < 1e-6 && abs($sites - round($sites)) < 1e-6 && round($rows) == $core_rows \
+  && round($sites) == $core_sites} [format "core area is %.3f rows by %.3f sites (%d by %d in the settings)" \
+  $rows $sites $core_rows $core_sites]
+
+# Count the rows by their origins, since the macros and the keep-out cut each row into pieces
+set row_origins [dict create]
+set row_x1 [$die xMax]
+set row_x2 [$die xMin]
+foreach row [$floorplan_block getRows] {
+  set box [$row getBBox]
+  dict set row_origins [$box yMin] 1
+  set row_x1 [expr {min($row_x1, [$box xMin])}]
+  set row_x2 [expr {max($row_x2, [$box xMax])}]
+}
+set row_sites [expr {[microns [expr {$row_x2 - $row_x1}]] / $site_width}]
+check {[dict size $row_origins] == $core_rows && abs($row_sites - $core_sites) < 1e-6} \
+  [format "placement rows: %d rows spanning %.3f sites (%d by %d in the settings)" \
+  [dict size $row_origins] $row_sites $core_rows $core_sites]
 
 # Placed database
 load_checkpoint 4_3_detail_place

@@ -15,7 +15,7 @@ sys.path.insert(0, SCRIPTS)
 import netlist as netlist_reader
 import scan_shift
 
-BENCH_FILES = ["tb/cjt_stream_checker.sv", "tb/cjt_reconstructor_tb.sv"]
+BENCH_FILES = ["cjt_stream_checker.sv", "cjt_reconstructor_tb.sv"]
 NETLIST_MODULE = "cjt_reconstructor_final"
 
 
@@ -155,11 +155,13 @@ def main():
     parser.add_argument("--last-report", type=int, default=2)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--tb", default="tb", help="folder of the workload bench")
     options = parser.parse_args()
     started = time.time()
+    bench_files = [os.path.join(options.tb, name) for name in BENCH_FILES]
 
     # Check the inputs and the simulator
-    for path in [options.netlist] + BENCH_FILES + scan_shift.MACRO_MODELS + scan_shift.FLOP_MODELS:
+    for path in [options.netlist] + bench_files + scan_shift.MACRO_MODELS + scan_shift.FLOP_MODELS:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     verilator = shutil.which("verilator")
@@ -207,7 +209,7 @@ def main():
                "--build-jobs", str(options.threads),
                "--top-module", "cjt_power_window", "--Mdir", build_dir, "-o", "power_tb",
                cell_models, *scan_shift.MACRO_MODELS, *scan_shift.FLOP_MODELS, netlist_copy, wrapper,
-               *BENCH_FILES, window]
+               *bench_files, window]
     build_log = os.path.join(options.work, "build.log")
     if run_logged(command, build_log, lambda line: line.startswith("%Error")) != 0:
         fail(f"Verilator build failed, see {build_log}")

@@ -12,13 +12,52 @@ load_checkpoint 6_final {SS TT FF}
 set ::clock_tree_built 1
 read_spef $flow_dir/6_final.spef
 
+# Hold scan_enable at the scan flip-flops, not at the clock gates
+# An ICG whose SE is held at 1 passes only the falling clock edge in OpenSTA, which leaves its registers unclocked.
+# A port held at 1 that reaches only SE pins is therefore held on the flip-flops' SE pins while the SDC is read, so
+# that the mean clock arrival also counts the gated registers.
+set moved_case_port ""
+set moved_case_pins 0
+rename ::set_case_analysis ::project_set_case_analysis
+proc ::set_case_analysis {value objects} {
+  global moved_case_port moved_case_pins
+  set pins [sta::get_port_pins_error objects $objects]
+  if {$value ne "1" || [llength $pins] != 1 || ![[lindex $pins 0] is_top_level_port]} {
+    return [::project_set_case_analysis $value $objects]
+  }
+  set scan_pins {}
+  set gate_pins {}
+  foreach pin [get_fanout -from $objects -flat -endpoints_only -trace_arcs all] {
+    set cell [get_property [$pin instance] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {$name ne "SE"} {
+      return [::project_set_case_analysis $value $objects]
+    }
+    if {[string match ICG* $cell]} {
+      lappend gate_pins $pin
+    } else {
+      lappend scan_pins $pin
+    }
+  }
+  if {[llength $gate_pins] == 0} {
+    return [::project_set_case_analysis $value $objects]
+  }
+  ::project_set_case_analysis $value $scan_pins
+  set moved_case_port [get_full_name $objects]
+  set moved_case_pins [llength $scan_pins]
+  puts "flow: [get_full_name $objects] held at $value on [llength $scan_pins] scan flip-flops,\
+    its [llength $gate_pins] clock gates timed"
+}
+
 # Read the project constraints without the flow's margin
 # settings.tcl leaves input_hold_margin at global level, where the func SDC would take it as an earlier input arrival.
 unset -nocomplain ::input_hold_margin
 read_constraints $mode
+rename ::set_case_analysis {}
+rename ::project_set_case_analysis ::set_case_analysis
 
 # Write the constraints as plain SDC
-set written $flow_dir/views_${mode}_written.sdc
+set written $views_dir/${design_name}_$mode.sdc.written
 write_sdc -no_timestamp $written
 set channel [open $written]
 set lines [split [read $channel] \n]
@@ -55,6 +94,12 @@ set header [list \
   "# on $flow_dir/6_final.odb with its extracted parasitics, commit $commit. Do not edit." \
   "# Port delays refer to the clock pin of the register nearest the mean clock arrival (-reference_pin)." \
   ""]
+if {$moved_case_pins} {
+  set header [linsert $header end-1 \
+    "# $moved_case_port is held at 1 on the SE pins of its $moved_case_pins scan flip-flops, not at the port," \
+    "# because OpenSTA passes only the falling clock edge through an ICG whose SE is held at 1." \
+    "# The SE pins of the clock gates are timed from the port."]
+}
 set sdc $views_dir/${design_name}_$mode.sdc
 set channel [open $sdc w]
 puts $channel [join $header \n]

@@ -59,6 +59,15 @@ if {[catch {
   read_mode $mode
   read_parasitics
 
+  # Annotate the extracted parasitics through a SPEF
+  # extract_parasitics fills only the database, so without this the timer would see no wire on any net.
+  if {$parasitics eq "extract"} {
+    close [file tempfile spef clock_tree.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  }
+
   foreach port $clock_ports {
 
     # Check that the tree was built
@@ -76,14 +85,18 @@ if {[catch {
     }
     set period [get_property $clock period]
     set arrivals [dict create]
+    set latencies {}
     foreach pin [all_registers -clock $clock -clock_pins] {
       set inst [sta::sta_to_db_inst [$pin instance]]
       if {[[$inst getMaster] isBlock]} continue
       set arrival [get_property $pin arrival_max_rise]
-      if {![string is double -strict $arrival]} {
-        error "no arrival at [get_full_name $pin]"
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $arrival] || ![string is double -strict $early] \
+        || abs($arrival) > 1e30 || abs($early) > 1e30} {
+        error "no rising clock edge at [get_full_name $pin]"
       }
       dict set arrivals [get_full_name [$pin instance]] $arrival
+      lappend latencies [expr {($arrival + $early) / 2}]
     }
 
     # Take the macro clock pins from the tree itself
@@ -98,8 +111,11 @@ if {[catch {
       continue
     }
     lassign [statistics [dict values $arrivals]] earliest mean latest
-    puts [format "clock_tree: %s: %d flip-flops, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    puts [format "clock_tree: %s: %d flip-flops, late insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
       $port [dict size $arrivals] $earliest $latest $mean [expr {$latest - $earliest}]]
+    # The latency is measured as sign-off's clock_latency_ns, midway between the early and the late arrival.
+    puts [format "clock_tree: %s: clock latency %.1f ps at %s (flip-flop mean of early and late arrival)" \
+      $port [lindex [statistics $latencies] 1] $corner]
     if {$port eq "clk"} {
       set target [dict get $skew_targets $corner]
       check [expr {$latest - $earliest <= $target}] [format "clk skew %.1f ps at %s (target %.0f ps)" \
@@ -107,7 +123,7 @@ if {[catch {
     }
     if {[llength $macro_arrivals]} {
       lassign [statistics $macro_arrivals] macro_earliest macro_mean macro_latest
-      puts [format "clock_tree: %s: %d macro clock pins, insertion delay %.1f to %.1f ps" $port \
+      puts [format "clock_tree: %s: %d macro clock pins, late insertion delay %.1f to %.1f ps" $port \
         [llength $macro_arrivals] $macro_earliest $macro_latest]
     }
 

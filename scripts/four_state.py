@@ -10,7 +10,7 @@ import subprocess
 import sys
 import time
 
-BENCH = "tb/cjt_four_state_tb.sv"
+BENCH = "cjt_four_state_tb.sv"
 CASE = "tests/cases/small_words.hex"
 ORDERS = ["core_first", "apb_first"]
 
@@ -33,18 +33,20 @@ def finish():
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the RTL from power-up")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL sources")
+    parser.add_argument("--tb", default="tb", help="folder of the benches")
     parser.add_argument("--work", default="build/checks/four_state")
     options = parser.parse_args()
+    bench = os.path.join(options.tb, BENCH)
     started = time.time()
 
     # Check the sources and the simulator
     sources = sorted(glob.glob(os.path.join(options.rtl, "*.sv")))
-    models = sorted(glob.glob("tb/models/*.sv"))
+    models = sorted(glob.glob(os.path.join(options.tb, "models", "*.sv")))
     if not sources:
         fail(f"no RTL in {options.rtl}")
     if not models:
-        fail("no models in tb/models")
-    for path in (BENCH, CASE):
+        fail(f"no models in {options.tb}/models")
+    for path in (bench, CASE):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
     for tool in ("iverilog", "vvp"):
@@ -59,7 +61,7 @@ def main():
     print(f"four-state: compiling {len(sources)} RTL files from {options.rtl} with Icarus")
     image = os.path.join(options.work, "bench.vvp")
     command = ["iverilog", "-g2012", "-gsupported-assertions", "-o", image, "-s", "cjt_four_state_tb",
-               *sources, *models, BENCH]
+               *sources, *models, bench]
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(options.work, "compile.log"), "w") as log:
         log.write(result.stdout + result.stderr)

@@ -4,16 +4,19 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_DIR ?= build/flow
+RTL_DIR ?= rtl
+TB_DIR ?= tb
 FLOW_HOME ?= /opt/orfs/flow
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 FINAL_DB ?= $(FLOW_DIR)/6_final.odb
 CHECK_THREADS ?= 4
 THROUGHPUT_ARGS ?=
-CHECK_LOGS := build/checks/logs
+CHECK_DIR ?= build/checks
+CHECK_LOGS := $(CHECK_DIR)/logs
 CHECK_OPENROAD := env FLOW_HOME=$(FLOW_HOME) LAYOUT_DB=$(FINAL_DB) openroad -no_init -no_splash -exit \
   -threads $(CHECK_THREADS)
 
-PROJECT_CHECKS := scan-shift four-state slvt-share outline clock-tree clock-slew throughput check-abstract
+PROJECT_CHECKS := scan-shift four-state slvt-share outline clock-tree clock-slew throughput check-abstract flat-parent
 
 .PHONY: project-checks $(PROJECT_CHECKS)
 
@@ -29,12 +32,12 @@ project-checks:
 
 scan-shift:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --work build/scan_sim --threads $(CHECK_THREADS) \
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --work $(CHECK_DIR)/scan_sim --threads $(CHECK_THREADS) \
 	  --flow-home $(FLOW_HOME) | tee $(CHECK_LOGS)/scan_shift.log
 
 four-state:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/four_state.py --work build/checks/four_state | tee $(CHECK_LOGS)/four_state.log
+	python3 scripts/four_state.py --rtl $(RTL_DIR) --tb $(TB_DIR) --work $(CHECK_DIR)/four_state | tee $(CHECK_LOGS)/four_state.log
 
 slvt-share:
 	@mkdir -p $(CHECK_LOGS)
@@ -51,9 +54,30 @@ clock-tree:
 
 clock-slew:
 	@mkdir -p $(CHECK_LOGS)
-	env FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_slew.py --layout $(FINAL_DB) --work build/checks/clock_slew \
+	env FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_slew.py --layout $(FINAL_DB) --work $(CHECK_DIR)/clock_slew \
 	  --threads $(CHECK_THREADS) | tee $(CHECK_LOGS)/clock_slew.log
 
 throughput:
 	@mkdir -p $(CHECK_LOGS)
 	python3 scripts/throughput.py $(THROUGHPUT_ARGS) | tee $(CHECK_LOGS)/throughput.log
+
+# Flat timing of two instances in a minimal parent, from the hand-off views of any release
+VIEWS_DIR ?= build/views
+FLAT_DIR ?= $(CHECK_DIR)/flat
+FLAT_CORNER ?= FF
+FLAT_HOLD_MARGIN ?= 0
+
+.PHONY: flat-parent
+
+flat-parent:
+	@mkdir -p $(FLAT_DIR)/logs
+	python3 scripts/flat_parent.py --views $(VIEWS_DIR) --out $(FLAT_DIR) --corners $(FLAT_CORNER) \
+	  | tee $(FLAT_DIR)/logs/flat_parent_views.log
+	@status=0; \
+	for mode in func shift; do \
+	  env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(FLAT_DIR) MODE=$$mode \
+	    CORNER=$(FLAT_CORNER) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_parent.tcl \
+	    | tee $(FLAT_DIR)/logs/flat_parent_$$mode.log || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,59 @@
+# Release 1.1: privileged APB writes as a functional ECO on release 1.0's final database
+
+ECO_NAME := eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/cjt_reconstructor_eco1.toml
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+
+# The release's own flow rules serve the ECO's folder in a second make
+ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO_SRC)/stamp
+
+# Copy the locked RTL and benches and apply the patches
+# Only files whose content changed are replaced, so that a new checkout does not start synthesis again.
+$(ECO_SRC)/stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
+	@rm -rf $(ECO_DIR)/patched
+	@mkdir -p $(ECO_DIR)/patched $(ECO_SRC)
+	cp -r rtl tb $(ECO_DIR)/patched/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/patched < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/patched
+	@touch $@
+
+# The patched RTL, named as the release's RTL_FILES
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# Run the ECO on release 1.0's final database, then the release's own stages from the ECO stage to the views
+ECO_START_DB := $(FLOW_DIR)/6_final.odb
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+  TB_DIR=$(ECO_SRC)/tb RTL_FILES="$(ECO_RTL_FILES)" ECO_START=$(ECO_START_DB) ECO_SCRIPTS="eco/eco1.tcl eco/eco1_cones.py"
+
+.PHONY: eco1 eco-signoff eco1-checks
+
+eco1: $(ECO_SRC)/stamp $(ECO_START_DB)
+	$(ECO_MAKE) final gds views
+
+# Sign off release 1.1 and run the project's checks on its database with the patched benches
+eco-signoff: eco1
+	@mkdir -p $(ECO_DIR)/signoff
+	@status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee $(ECO_DIR)/signoff/run.log || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-signoff: not signed off, see $(ECO_DIR)/signoff/run.log and $(ECO_DIR)/checks/logs"; fi; \
+	exit $$status
+
+eco1-checks:
+	$(MAKE) --no-print-directory -f Makefile FLOW_DIR=$(ECO_FLOW_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) RTL_DIR=$(ECO_SRC)/rtl \
+	  TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR)/checks \
+	  THROUGHPUT_ARGS="--log build/signoff/cjt_reconstructor_eco1/bench/run.test=workload.log" project-checks
+
+endif
