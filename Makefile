@@ -285,10 +285,12 @@ RELEASE_ARGS := $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
 
+# Release 1.0 first, then the ECOs made on its database
 signoff: final gds views
 	@mkdir -p build/signoff build/checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff: release 1.0 not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -11,6 +11,9 @@ run of commit 95a0c73 (signoff ``bench``), and the lane testbench passes. Sign-o
 which ended in SIGNOFF PASS. Rows 18 to 20 come from a review of the
 architecture changes made after the second review (output gain, ``report_first``, configuration word, reset
 synchronizers, buffer and queue release, event crossings), made by working cases through the RTL and the model.
+Rows E1 to E4 come from the review of release 1.1, the refusal of unprivileged writes made as an ECO on the
+database of release 1.0 (Specification, section Release 1.1). Their status is that of the ECO development run in
+``build/eco1`` at commit f9361de.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +173,45 @@ synchronizers, buffer and queue release, event crossings), made by working cases
      - The interface now says that events in that window are lost or counted, and that the order is free
      - review of the RTL
      - document corrected
+   * - E1
+     - The cone copy leaves the old cone gates, and the hold buffers on the changed registers' D pins, without loads.
+       Removing them removes cells of the start database, which signoff's ``frozen`` check counts as placement
+       changes, so it fails.
+     - serious
+     - Each removed cell is listed under ``frozen.except`` by its exact name, taken from the ECO's change report,
+       with the reason
+     - signoff ``frozen`` of the ECO configuration
+     - failed with 92 removed cells before the list, passes with it (0 changes to ports, pins, pin order, outline
+       and clock tree)
+   * - E2
+     - In release 1.0 the net of ``apb_pprot[0]`` holds only its port, since the flow's port buffering skipped the
+       unloaded port. The copied cone would wire the port straight to a gate, and signoff's ``electrical`` check
+       fails on that.
+     - moderate
+     - The ECO gives the newly loaded port a ``BUFx4_ASAP7_75t_L``, as the port buffering does, and joins the other
+       port inputs of the cones to the outputs of the existing port buffers, before the hold repair
+     - signoff ``electrical`` of the ECO configuration
+     - buffer ``eco1_apb_pprot_0_buffer`` added. ``electrical`` not yet run on the ECO database, and the ECO stage
+       found no slew, capacitance or fanout violation
+   * - E3
+     - The other benches refuse their own writes under release 1.1. The four-state bench writes CONFIG and CTRL with
+       ``apb_pprot`` = 0, so the enable stays 0 and it times out. The activity run's bench drives a random
+       ``apb_pprot`` and half of its writes fail, so no power view is built.
+     - moderate
+     - Release 1.1's project checks and activity run use the patched copies (``make eco-signoff`` passes
+       ``RTL_DIR`` and ``TB_DIR`` of ``build/eco1/src``), and release 1.0's keep the locked benches
+     - ``make eco-signoff`` project checks, power views
+     - the locked four-state bench on the patched RTL fails with 0 of 16 beats in both release orders, and 9 of the
+       11 locked bench runs fail. The power view of release 1.1 is built (37.31 mW at TT, estimate). The project
+       checks of ``make eco-signoff`` not yet run
+   * - E4
+     - A refused write that starts a configuration transfer cannot be seen by the planned test, since a transfer of
+       unchanged values leaves the core's word as it was.
+     - moderate
+     - A privileged CONFIG write follows each refused one at once, and a report's first word is presented just
+       after the idle handshake bound and must run on the new configuration. Every register is read back after each
+       refused write
+     - ``+test=privilege``
+     - passes on the patched RTL. Fails on the RTL of release 1.0 (``PSLVERR 0, expected 1``). A transfer started
+       by a refused write of the same value delayed the new configuration about 25 ns past the bound in a probe of
+       the bench

@@ -14,3 +14,4 @@ two instances, one for each cell group.
    integration
    design_review
    release
+   release-1.1

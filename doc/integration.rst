@@ -2,24 +2,66 @@
 Integration notes
 =================
 
-``cjt_reconstructor`` is handed to chip integration as one hard block, release 1.0. The SoC carries two instances,
+``cjt_reconstructor`` is handed to chip integration as one hard block, release 1.1. The SoC carries two instances,
 one for each cell group, and both are the same block with the same views. Each instance has its own report stream
 from a UCI decoder, precoder stream to a weight loader, APB window, interrupt, resets and scan chains. The instances
 share no logic, and the ID register reads the same in both, so software tells them apart by address.
 
-This guide gives what you need to place, connect, time and test an instance. Every figure in it comes from the run
-of commit 95a0c73, a full ``make signoff`` from a clean clone that gave SIGNOFF PASS with every project check
-passing. The figures are read from the views that it wrote to ``build/views``, from its sign-off report and from its
-project checks, and each names the report that gives it, so that you can read it again.
+This guide gives what you need to place, connect, time and test an instance. Release 1.1 is the layout of release
+1.0 with one ECO in the APB registers, so many figures are those of release 1.0, and each figure names its run:
+
+- the ECO development run in ``build/eco1`` at commit f9361de, whose views of release 1.1 are in
+  ``build/eco1/views``,
+- the run of commit 95a0c73, a full ``make signoff`` of release 1.0 from a clean clone that gave SIGNOFF PASS with
+  every project check passing (views in ``build/views``), for the figures that the ECO leaves as they were,
+- the runs on the release 1.0 layout recorded in Hand-off views for release 1.1 and in Flat timing of two instances.
+
+Each figure also names the report that gives it, so that you can read it again.
+
+
+Changes in release 1.1
+======================
+
+Release 1.1 refuses unprivileged APB writes. A write with ``apb_pprot[0]`` = 0 ends with ``apb_pslverr`` = 1 and has
+no effect, while reads are served for every ``apb_pprot`` value (Interface description, section Registers). Release
+1.0 ignores ``apb_pprot``. Drive ``apb_pprot[0]`` to 1 on every write that software means to take effect. If your
+APB bridge ties ``apb_pprot`` to 0, every write is refused and the block never starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1
+   * - Registers
+     - Unprivileged writes refused, as above. No register, port, clock or scan chain is added
+   * - Ports, pins, outline, clock tree
+     - Unchanged (signoff's ``frozen`` check in the ECO development run: 0 changes). The abstract and the scan
+       chain order equal release 1.0's apart from their headers
+   * - Layout
+     - 153 cells added and 92 removed in the APB registers, 59,549 placed cells against 59,488
+   * - Views
+     - Rebuilt from the ECO database into ``build/eco1/views`` by ``make eco1``
+   * - Timing models
+     - ``shift`` models at SS and FF added to the ``func`` models
+   * - ``shift`` SDC
+     - ``scan_enable`` held at 1 on the ``SE`` pins of the scan flip-flops, not at the port (see `Scan`_)
+   * - APB input hold at FF
+     - 21.9 ps, against 31.2 ps in release 1.0 (see `Port budgets and clock latency`_)
 
 
 Hand-off views
 ==============
 
-``make final gds views`` rebuilds the layout and then writes the views into ``build/views`` (``VIEWS_DIR``) from the
-final database of the flow (``FLOW_DIR``, default ``build/flow``). In the run of commit 95a0c73 ``make views`` took
-about 10 minutes on 8 threads, 3.5 of them in the activity simulation for the power report, which runs again only
-when the netlist has changed.
+``make eco1`` writes the views of release 1.1 into ``build/eco1/views`` from the ECO's final database,
+``build/eco1/flow/6_final.odb`` (Specification, section Release 1.1). The ECO starts from the final database of
+release 1.0, ``build/flow/6_final.odb``, and make builds that first on a clean checkout. ``make final gds views``
+still builds release 1.0 and writes its views into ``build/views`` (``VIEWS_DIR``, with ``FLOW_DIR`` defaulting to
+``build/flow``). In the run of commit 95a0c73 ``make views`` took about 10 minutes on 8 threads, 3.5 of them in the
+activity simulation for the power report, which runs again only when the netlist has changed.
+
+The table names the files of release 1.1 in ``build/eco1/views``. Release 1.0's ``build/views`` has the same files
+apart from the ``shift`` models.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +76,8 @@ when the netlist has changed.
        where only the block's own M8 supply wiring is obstructed
    * - ``cjt_reconstructor_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models of the ``func`` mode, each written in an OpenROAD session of its own corner
+   * - ``cjt_reconstructor_shift_SS.lib``, ``_shift_FF.lib``
+     - Timing models of the ``shift`` mode, one session for each corner
    * - ``cjt_reconstructor.v``
      - Final gate-level netlist, with the scan chains stitched
    * - ``cjt_reconstructor_SS.spef``, ``_TT.spef``, ``_FF.spef``
@@ -57,6 +101,13 @@ there to read without a warning against the netlist.
 The timing models leave out the drivers that the block's own SDC puts on its inputs, because your drivers will be
 timed in their place. They include the insertion delay of the block's clock trees and no source latency, so you time
 the clock at the block's ``clk`` and ``apb_pclk`` pins.
+
+Both sets of models describe the cell ``cjt_reconstructor``, so read the library of the mode that you time. The
+``shift`` models are written from the ``shift`` SDC. They have no arcs on ``rst_n``, ``apb_presetn`` and
+``scan_mode``, which that SDC holds, nor on ``apb_pready``, which is constant in ``shift``. ``scan_enable`` has a
+setup arc from the clock gates' ``SE`` pins, 1,098 ps at SS on the release 1.0 layout (Hand-off views for release
+1.1, section Shift timing models). Each model is read back in the session that writes it, and the flow fails unless
+every ``scan_in`` has a setup and a hold arc and every ``scan_out`` a clock-to-output arc.
 
 ``make check-abstract`` reads the built LEF and fails if any obstruction on M1 to M7 or any pin lies over the
 keep-out, or if M1 to M7 are not obstructed over the rest of the block. It fails when the LEF is missing.
@@ -182,25 +233,33 @@ measured from the clock as it arrives at the block's port registers, not at its 
    * - APB inputs
      - ``apb_pclk``
      - 5 ns
-     - 4,539.6 ps
-     - 71.1 ps
-     - 31.2 ps
+     - 4,542.6 ps
+     - 56.4 ps
+     - 21.9 ps
    * - APB outputs
      - ``apb_pclk``
      - 5 ns
-     - 4,718.0 ps
-     - 93.1 ps
-     - 43.8 ps
+     - 4,725.4 ps
+     - 92.7 ps
+     - 43.6 ps
 
-The slacks are the block's own, from ``port_budgets_SS.txt`` and ``port_budgets_FF.txt``. The SDC drives each input
-with ``BUFx4_ASAP7_75t_L`` and loads each output with 4 fF, the precoder outputs with 8 fF. Minimum delays outside
-are 0 on every port. The outside budget is the part of the period left to the partner and the SoC wiring, and the UCI
-decoder sits next to the west edge while the weight loader is across the die. Both streams follow the valid and
-ready rules of the Interface description, section Streams.
+The slacks are the block's own, from ``port_budgets_SS.txt`` and ``port_budgets_FF.txt`` of release 1.1 (ECO
+development run). The rows of the two streams equal those of the run of commit 95a0c73 to 0.1 ps. The SDC drives
+each input with ``BUFx4_ASAP7_75t_L`` and loads each output with 4 fF, the precoder outputs with 8 fF. Minimum
+delays outside are 0 on every port. The outside budget is the part of the period left to the partner and the SoC
+wiring, and the UCI decoder sits next to the west edge while the weight loader is across the die. Both streams
+follow the valid and ready rules of the Interface description, section Streams.
+
+The APB rows changed with the ECO. In the run of commit 95a0c73 the APB inputs had 4,539.6 ps of setup at SS and
+71.1 ps and 31.2 ps of hold at SS and FF, and the outputs 4,718.0 ps, 93.1 ps and 43.8 ps. The paths from the APB
+inputs into the 22 changed registers now run through the copied cones. The ECO removed the 15 hold buffers on the
+old D nets, and the ECO stage adds hold buffers only where hold is below 0, so these paths have none. The worst
+input at FF is now ``apb_pwrite`` with 21.9 ps (41.1 ps in release 1.0), followed by ``apb_pstrb[1]`` (23.3 ps) and
+``apb_pwdata[1]`` (24.2 ps). ``apb_pprot[0]`` is now timed, with 33.6 ps of hold at FF.
 
 The slacks already count where each port register is clocked. If you budget a port against the mean arrival of its
 clock alone, allow for the spread of the port registers around that mean. For the 156 port registers of ``clk`` it
-was measured three times in the run of commit 95a0c73:
+was measured as follows:
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +268,26 @@ was measured three times in the run of commit 95a0c73:
    * - Source
      - SS
      - FF
-   * - ``port_budgets_CORNER.txt``, from the hand-off netlist, SPEF and SDC
+   * - ``port_budgets_CORNER.txt``, from the hand-off netlist, SPEF and SDC, in the run of commit 95a0c73 and in
+       release 1.1 (ECO development run) alike
      - -13.9 to +14.6 ps
      - -9.0 to +10.2 ps
-   * - ``build/checks/logs/clock_tree_CORNER.log``, the project's clock tree check on the final database
-     - -11.5 to +19.8 ps
-     - -8.4 to +10.2 ps
-   * - Sign-off's ``clocks`` check (``port_skew``), the farthest register only
+   * - ``scripts/clock_tree.tcl`` on the release 1.0 layout, with the extracted wires (Hand-off views for release
+       1.1, section Clock latency)
+     - -13.9 to +14.6 ps
+     - -9.0 to +10.2 ps
+   * - Sign-off's ``clocks`` check (``port_skew``), the farthest register only, run of commit 95a0c73
      - 13.3 ps
      - 10.1 ps
 
-Allow for the largest of these, 19.8 ps at SS from the clock tree check and 10.2 ps at FF, which the port budgets and
-the clock tree check both give. The 49 port registers of ``apb_pclk`` lie within 1 ps of their mean in every source.
+Allow for 14.6 ps at SS and 10.2 ps at FF. The clock tree check of release 1.0 gave -11.5 to +19.8 ps at SS
+(``build/checks/logs/clock_tree_SS.log`` of the run of commit 95a0c73), because it timed the tree without its
+extracted wires (Specification, section Clock tree). The 49 port registers of ``apb_pclk`` lie within 1 ps of
+their mean in every source.
 
 Model the block's clock pins with the insertion delay below, which is the mean clock arrival over the flip-flops of
-each clock with the SDC's 5% derate (``port_budgets_CORNER.txt``). The timing models already carry it in their arcs.
+each clock with the SDC's 5% derate (``port_budgets_CORNER.txt`` of release 1.1, ECO development run). The timing
+models already carry it in their arcs.
 
 .. list-table::
    :header-rows: 1
@@ -234,15 +298,41 @@ each clock with the SDC's 5% derate (``port_budgets_CORNER.txt``). The timing mo
      - TT, late / early
      - FF, late / early
    * - ``clk``
-     - 367.1 / 318.8 ps
-     - 272.8 / 237.6 ps
+     - 367.2 / 318.9 ps
+     - 272.9 / 237.7 ps
      - 219.1 / 191.3 ps
    * - ``apb_pclk``
-     - 91.0 / 76.7 ps
-     - 66.1 / 56.2 ps
-     - 52.1 / 44.5 ps
+     - 92.5 / 78.2 ps
+     - 67.1 / 57.2 ps
+     - 52.9 / 45.3 ps
 
-The block's own timing is summarized below (first lines of ``timing_MODE_CORNER.txt``).
+The ECO changed no cell of the clock trees. The ``clk`` figures are within 0.1 ps of those of the run of commit
+95a0c73, and those of ``apb_pclk`` are up to 1.5 ps later (91.0 / 76.7 ps at SS and 52.1 / 44.5 ps at FF before).
+
+Where you need one latency figure for each clock, for example to balance your clock tree against the block, use the
+clock latency as signoff defines it, the mean over the flip-flops of the point midway between the early and the late
+arrival. ``scripts/clock_tree.tcl`` prints it as ``clock latency (flip-flop mean of early and late arrival)``, and
+on the release 1.0 layout it gave the following, equal to signoff's ``clock_latency_ns`` at SS (Hand-off views for
+release 1.1, section Clock latency):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock latency, release 1.0 layout
+     - SS
+     - FF
+   * - ``clk``
+     - 343.0 ps
+     - 205.2 ps
+   * - ``apb_pclk``
+     - 83.8 ps
+     - 48.3 ps
+
+The clock tree check was not run on the ECO database in the development run.
+
+The block's own timing in release 1.1 is summarized below (first lines of ``timing_MODE_CORNER.txt``, ECO
+development run).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +346,7 @@ The block's own timing is summarized below (first lines of ``timing_MODE_CORNER.
    * - ``func``
      - SS
      - +47.0 ps
-     - +21.8 ps
+     - +22.0 ps
      - 0
    * - ``func``
      - TT
@@ -271,53 +361,118 @@ The block's own timing is summarized below (first lines of ``timing_MODE_CORNER.
    * - ``shift``
      - SS
      - +751.5 ps
-     - +32.4 ps
-     - 8,437
+     - +22.0 ps
+     - 0
    * - ``shift``
      - TT
      - +831.2 ps
-     - +17.2 ps
-     - 8,437
+     - +11.9 ps
+     - 0
    * - ``shift``
      - FF
      - +872.4 ps
-     - +9.0 ps
-     - 8,437
+     - +5.0 ps
+     - 0
 
 The worst setup path in ``func`` runs from ``precoder_ready`` into the precoder data registers. The worst hold path
 at TT and FF lies inside lane 6, from ``table_cosine[3]_reg`` to ``sine_magnitude[3]_reg`` of
 ``u_datapath.lanes[6].term_lane``, two registers behind different clock gates. At SS it is the scan hop from
-``scan_in[4]`` into ``u_datapath.lanes[1]``.
+``scan_in[4]`` into ``u_datapath.lanes[1]``. These are the paths of release 1.0. In ``shift`` the worst setup path
+is the bounded crossing from ``held_data[9]_reg`` to ``dest_data[9]_reg`` of
+``u_apb_regs.u_config_crossing.u_handshake``, and the worst hold paths are those of ``func``. Every register clock
+pin receives its active edge in both modes (0 of 6,096 without it, in each report).
 
-In the same run, sign-off timed the same worst paths. It gave setup slacks of +44.7 ps at SS, +159.5 ps at TT
-and +214.9 ps at FF, and hold slacks of +19.3 ps, +11.9 ps and +5.0 ps. It reads the block's own SDC, which picks
-the reference register of the port delays in its own session, so its slacks on port paths (the setup path from
-``precoder_ready`` and the hold path from ``scan_in[4]``) differ from the reports by a few ps.
+The ``shift`` reports of release 1.0 left 8,437 endpoints unconstrained, the registers behind the clock gates among
+them, and read a hold WNS of +32.4 ps at SS and +9.0 ps at FF (see `Scan`_ for the cause). Only signoff timed those
+paths in release 1.0.
 
-The ``shift`` rows are incomplete. In ``shift`` OpenSTA leaves the flip-flops behind the clock gates unclocked,
-because an ICG whose SE is held at 1 passes no rising edge in OpenSTA. The 8,437 unconstrained endpoints are the
-data pins of the 4,490 flip-flops and of the SRAMs behind the gates, and the pins reached only from them.
-Sign-off times these paths too. In the run of commit 95a0c73 its ``slack`` check gave the following in ``shift``
-(``build/signoff/cjt_reconstructor/report.json``):
+In the run of commit 95a0c73, sign-off timed the same worst paths of release 1.0
+(``build/signoff/cjt_reconstructor/report.json``). In ``func`` it gave setup slacks of +44.7 ps at SS, +159.5 ps at TT
+and +214.9 ps at FF, and hold slacks of +19.3 ps, +11.9 ps and +5.0 ps. In ``shift`` it gave setup slacks of +751.5 ps
+at SS and +872.4 ps at FF, as the reports do, and the hold slacks of ``func``. It reads the block's own SDC, which
+picks the reference register of the port delays in its own session, so its slacks on port paths (the setup path from
+``precoder_ready`` and the hold path from ``scan_in[4]``) differ from the reports by a few ps. In the ECO development
+run, signoff's timing checks were not run on the ECO database. The ECO stage, which times as signoff does, gave +44.65
+ps of ``func`` setup at SS and +5.03 ps of ``func`` hold at FF, as in release 1.0.
+
+
+Flat timing in the parent
+=========================
+
+The two instances share ``clk`` and ``apb_pclk``. ``make flat-parent`` builds a parent netlist with two instances
+from the hand-off views in ``VIEWS_DIR``, derives a parent SDC of each mode from the hand-off SDC, and times the
+parent and the block alone at FF in OpenSTA. It fails if a path class reads below ``FLAT_HOLD_MARGIN`` (0 ps) in the
+parent or if a register clock pin receives no rising edge. On the views of release 1.0 it gave the following hold
+slacks (run record Flat timing of two instances, ``build/flat/logs/flat_parent_MODE.log``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 28 12 12 12 12 12 12
 
-   * - Corner
-     - Setup slack in ``shift``
-     - Hold slack in ``shift``
-   * - SS
-     - +751.5 ps
-     - +19.3 ps
-   * - FF
-     - +872.4 ps
-     - +5.0 ps
+   * - Hold at FF (ps)
+     - ``func`` parent
+     - ``func`` block
+     - Change
+     - ``shift`` parent
+     - ``shift`` block
+     - Change
+   * - Register to register
+     - 5.0
+     - 5.0
+     - +0.0
+     - 5.0
+     - 5.0
+     - +0.0
+   * - Input port to register
+     - 28.2
+     - 29.1
+     - -0.9
+     - 30.7
+     - 31.2
+     - -0.5
+   * - Register to output port
+     - 43.8
+     - 43.8
+     - +0.0
+     - 43.8
+     - 43.8
+     - +0.0
+   * - Scan input (SI)
+     - 8.7
+     - 8.7
+     - -0.0
+     - 8.7
+     - 8.7
+     - -0.0
+   * - SRAM inputs (ESTIMATE)
+     - 8.3
+     - 8.3
+     - -0.0
+     - 8.3
+     - 8.3
+     - -0.0
+   * - Clock gate enable
+     - 55.0
+     - 55.0
+     - +0.1
+     - 55.0
+     - 55.0
+     - +0.1
 
-Its setup figures equal those of the reports and come from the same path, the bounded crossing from
-``held_data[9]_reg`` to ``dest_data[9]_reg`` of ``u_apb_regs.u_config_crossing.u_handshake``. Its hold figures
-come from the same paths as in ``func``, which end at flip-flops behind clock gates, so OpenSTA leaves them out of
-the ``shift`` reports.
+No class reads below 0 in the parent. The block's internal hold stays at +5.0 ps, on the same path in lane 6, and
+only the paths from input ports lose more than 0.1 ps. The SDC's ``BUFx4_ASAP7_75t_L`` on the shared ``clk`` port
+drives the root nets of both instances in the parent, so every register is clocked about 5 to 7 ps later than in
+the block alone. A path between registers gets that delay back as reconvergence credit on the common part of the
+tree, and an output path compares two early arrivals, so both are unchanged. An input path compares the reference
+register's early arrival with the capture register's late arrival without that credit, and pays the 5% derate
+spread on the extra delay. On the worst input path in ``func`` the reference register moved by +5.7 ps and the
+capture register by +6.6 ps, which is the 0.9 ps in the table.
+
+No hold margin was therefore added to the block for flat timing. Note that a clock tree of yours above the two
+``clk`` pins adds its own delay and spread in the same way, and the input paths pay for it. Release 1.1's worst input
+hold at FF is 21.9 ps (``apb_pwrite``), which leaves room for that. The figures above come from the views of release
+1.0. ``make eco-signoff`` runs the same check on the views of release 1.1, and the ECO development run did not run
+it.
 
 
 Power
@@ -330,7 +485,9 @@ keep-out (two VDD and two VSS) end 1 um below it, at y = 113.03 um, and can be f
 
 The workload power at TT comes from a gate-level simulation of ``+test=workload`` on the final netlist, over one full
 report in steady state (7,296 cycles, from the end of the second report to the end of the third), read into OpenSTA
-with the extracted parasitics (``power_TT.txt``).
+with the extracted parasitics (``power_TT.txt``). Release 1.1 runs it with its own bench, which makes every write
+privileged. The figures below are those of release 1.1 (ECO development run), and the power and IR drop reports
+give the same figures as in the run of commit 95a0c73.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +527,8 @@ that is left.
      - 15.6 mV, 2.23% of 0.7 V
      - 0.77%, 5.4 mV
 
-In the same run, sign-off's power check gave 38.25 mW from its own run of
-``+test=workload``, and its IR check, which holds each M9 strap at the supply along its whole length, gave a worst
+In the run of commit 95a0c73, sign-off's power check gave 38.25 mW from its own run of ``+test=workload``, and its IR
+check, which holds each M9 strap at the supply along its whole length, gave a worst
 drop of 0.84% (5.9 mV on VSS). Both are ESTIMATES. Size your grid from the table, which assumes only the strap ends.
 
 
@@ -412,7 +569,8 @@ final database.
      - 123
      - inverted
 
-To shift, set the ports as follows. The ``shift`` SDC holds the same values by case analysis.
+The chains and their order are those of release 1.0, since the ECO added no flip-flop. To shift, set the ports as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +586,20 @@ To shift, set the ports as follows. The ``shift`` SDC holds the same values by c
      - 1
    * - ``clk``, ``apb_pclk``
      - Driven by the tester at 100 MHz (10 ns)
+
+The ``shift`` SDC holds ``scan_mode``, ``rst_n`` and ``apb_presetn`` at these values by case analysis on the ports.
+It holds ``scan_enable`` at 1 on the ``SE`` pins of the 6,088 scan flip-flops instead, which keeps every scan mux
+selected. The port itself stays timed, with its 5 ns input delay, into the ``SE`` pins of the 106 clock gates. A
+case analysis at the port would also hold those ``SE`` pins at 1. The kit's ICG view has a conditional clock arc
+(``when : "(ENA) + (!ENA * SE)"``) beside its plain one, and once that condition is held true OpenSTA turns the plain
+arc off, so the gate passes only the falling edge and the 4,490 flip-flops and the SRAMs behind the gates are left
+unclocked. Release 1.0's ``shift`` SDC did this and left 8,437 endpoints unconstrained. The header of the SDC says
+how ``scan_enable`` is held, and the timing reports count the register clock pins that their active edge does not
+reach (0 in release 1.1).
+
+Your parent's ``shift`` constraints meet the same trait when they hold ``scan_enable`` (or the SoC net that drives
+it) at 1 by case analysis. Hold the ``SE`` pins of the scan flip-flops instead, as the block's SDC does, or time the
+instance from its ``shift`` models. ``make flat-parent`` does the former for both instances (12,176 pins).
 
 The ``shift`` SDC gives every port 5 ns outside the block at 10 ns. ASAP7's scan flip-flop has only an inverted output
 (QN), so the data inverts at each stage. Every chain has an odd length and returns its input inverted at
@@ -455,14 +627,14 @@ guide: the SRAM paths, the power and the IR drop.
 Known limits
 ============
 
-- The timing models cover the ``func`` mode only. Time scan shift with the netlist, SPEF and ``shift`` SDC.
-- Hold is thin at FF: +5.0 ps in the block and 29.1 ps at the report inputs. If you time the block flat, expect it a
-  few ps worse, and input hold depends on where your clock arrives against the block's mean.
-- OpenSTA leaves 8,437 endpoints unconstrained in ``shift`` (``timing_shift_CORNER.txt``), so its ``shift`` figures
-  leave out the registers behind the clock gates. Only sign-off has timed those paths.
-- 567 drivers have no parasitics in the SPEF (the first lines of each timing report). They are 482 dummy loads of the
-  clock tree, 21 unread input ports and 64 basis-table read-data bits that nothing reads (bits 63 to 48 of each
-  table), and none of them drives a wire.
+- Hold is thin at FF: +5.0 ps inside the block, 21.9 ps at the APB inputs and 29.1 ps at the report inputs. Timed
+  flat in a parent without a clock tree of its own, the block's internal hold does not change and input hold loses
+  up to 0.9 ps (`Flat timing in the parent`_, on the views of release 1.0). Input hold depends on where your clock
+  arrives against the block's mean.
+- 566 drivers have no parasitics in the SPEF of release 1.1 (the first lines of each timing report), one fewer than
+  in release 1.0 because ``apb_pprot[0]`` is now read. They are 482 dummy loads of the clock tree, 20 unread input
+  ports and 64 basis-table read-data bits that nothing reads (bits 63 to 48 of each table), and none of them drives
+  a wire.
 - The power covers one report of the sustained workload. Idle, reset and scan power are not reported, and the IR
   drop is static only.
 - The abstract bloats every occupied layer to the whole outline, so it hides the block's real pin access and wiring

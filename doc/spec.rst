@@ -364,7 +364,7 @@ APB registers
 
 The APB4 slave holds the registers of the Interface description. It sends the configuration word to the core, takes
 the status events from the core into the APB domain and drives ``apb_irq``. The crossings are described in
-`Crossings`_.
+`Crossings`_. Release 1.1 also refuses unprivileged writes, as described in `Release 1.1`_.
 
 
 Report format
@@ -894,9 +894,43 @@ on the extracted layout. The targets come from the two timing budgets:
 ``scripts/clock_tree.tcl`` measures the skew at SS and FF in ``make signoff`` and fails above the target. In the
 full run of commit 95a0c73 it measured 35.0 ps at SS (insertion 259.4 to 294.4 ps) and 18.8 ps at FF (151.0 to
 169.8 ps), against 75.6 and 45.8 ps for the tree of commit 7996167. Signoff's own ``clocks`` figures of that run
-are a skew of 31.0 ps and a latency of 343.0 ps at SS, with port registers within 13.3 ps of the mean. Signoff's
-latency lies about 68 ps above the script's mean insertion of 274.5 ps. The cause of that offset was not traced; the
-two skews agree within 4 ps.
+are a skew of 31.0 ps and a latency of 343.0 ps at SS, with port registers within 13.3 ps of the mean.
+
+Those script figures were read without the extracted wires, and that is why signoff's latency lay about 68 ps above
+the script's mean insertion of 274.5 ps. ``extract_parasitics`` fills only the database, so the timer saw no
+extracted wire (60,072 unannotated drivers). The script now writes its extraction to a SPEF and reads it back, which
+adds 92.6 ps to the late arrival at SS. Signoff's latency is the mean over the flip-flops of the point midway between
+the early and the late arrival, 24.1 ps below the late mean. The script prints this figure as ``clock latency
+(flip-flop mean of early and late arrival)`` beside the late insertion. On the layout of release 1.0 it gives the
+following (run record Hand-off views for release 1.1, section Clock latency).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk`` on the release 1.0 layout
+     - SS
+     - FF
+     - Signoff at SS, release 1.0
+   * - Late insertion, mean
+     - 367.1 ps
+     - \-
+     - \-
+   * - Clock latency
+     - 343.0 ps
+     - 205.2 ps
+     - 343.0 ps
+   * - Skew (target 50 ps at SS, 30 ps at FF)
+     - 34.7 ps
+     - 22.7 ps
+     - 31.0 ps
+   * - Port registers around the mean
+     - -13.9 to +14.6 ps
+     - -9.0 to +10.2 ps
+     - 13.3 ps (farthest)
+
+The latency of ``apb_pclk`` is 83.8 ps at SS and 48.3 ps at FF, also equal to signoff's. The port register spread now
+equals that of the hand-off port budget reports.
 
 The tree is built in LVT from ``BUFx12_ASAP7_75t_L`` with the builder's sink clustering, its wires estimated on M5.
 The builder gives the 106 clock gates a tree of their own and each gated net a subtree, and balances these against
@@ -985,6 +1019,12 @@ Mode        ``scan_enable``  ``scan_mode``  Use
 
 In ``shift`` all 6,088 flip-flops are on scan chains, 5,965 on ``clk`` and 123 on ``apb_pclk``. Each clock domain
 has separate chains, so no chain needs a lockup latch.
+
+The committed ``shift`` SDC holds ``scan_enable`` at 1 at its port, which also holds the ``SE`` pin of every clock
+gate. The kit's ICG view has a conditional clock arc that is then always true, and OpenSTA turns off the plain arc
+beside it, so only the falling edge passes the gate and the flip-flops behind the 106 gates are left unclocked.
+Signoff times them. From release 1.1 the hand-off ``shift`` SDC holds the ``SE`` pins of the scan flip-flops at 1
+instead (Integration notes, section Scan).
 
 =========  ==============  ==================  ===================  ==============
 Chain      Clock           Scan in             Scan out             Flip-flops
@@ -1321,7 +1361,169 @@ asserts the valid and ready rules of both streams. Its runs are selected by ``+t
    * - ``+test=zero_power``
      - A layer whose power is zero. Its coefficients cancel in pairs, each pair on two beams with equal (l, m), one
        basis index, equal amplitudes and phase codes that differ by 8
+   * - ``+test=privilege``
+     - Release 1.1 only. Unprivileged writes that would change every writable bit and W1C bit, and unprivileged
+       writes to read-only, unmapped and misaligned addresses, each followed by a read of every register. Reads with
+       each ``apb_pprot`` value. Refused CTRL and CONFIG writes, with the same and with other values, each followed
+       at once by a privileged CONFIG write and a report that must be accepted at the first ``clk`` edge after the
+       idle handshake bound and run on the new configuration. Unprivileged writes in the first cycle after
+       ``apb_presetn`` rises
 
 A lane testbench (``cjt_term_lane_tb``) checks the lane's sine and cosine over all 4,096 phases against the model's
 table. A four-state simulation (Icarus) checks that no control output is unknown after reset, and a scan shift
 simulation runs through all chains.
+
+
+Release 1.1
+===========
+
+Release 1.1 refuses unprivileged APB writes. A write with ``apb_pprot[0]`` = 0 ends with ``apb_pslverr`` = 1, changes
+no register or W1C bit and starts no configuration transfer. Privileged writes, reads and the other error cases
+behave as in release 1.0 (commit 8c1062a), which ignores ``apb_pprot``, and ``apb_pprot[2:1]`` stay ignored. No
+register, port, clock or scan chain is added, so the meaning of ``apb_pprot[0]`` is the only difference at the ports
+(Interface description, section Registers).
+
+In the RTL, the error decode of ``cjt_apb_regs`` adds a write with ``apb_pprot[0]`` = 0 to the refused accesses. Every
+register write, the W1C clears and the configuration request are enabled only by an access without error, so this
+one term reaches all of them.
+
+Build as an ECO
+---------------
+
+The change is made as an ECO on the final database of release 1.0. Release 1.0's ``rtl/``, ``tb/``, constraints and
+flow scripts stay as they are, so ``make signoff`` still rebuilds and signs off release 1.0. The RTL and bench
+changes are the patches ``eco/privileged_writes_rtl.patch`` and ``eco/privileged_writes_tb.patch``, which
+``make eco1-src`` applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``.
+
+``make eco1`` synthesizes the patched RTL into ``build/eco1/flow`` and runs ``eco/eco1.tcl`` on release 1.0's
+``build/flow/6_final.odb`` in place of detailed routing. Make builds that database first when it is missing or older
+than its sources. The result then goes through the release's own ECO stage (``flow/eco.tcl``), final stage, GDS and
+views, and the views are written to ``build/eco1/views``. ``make eco-signoff`` runs ``signoff`` with
+``signoff/cjt_reconstructor_eco1.toml`` and then the project's checks on the ECO database, with the patched RTL and
+benches.
+
+The ECO script takes these steps:
+
+#. ``eco/eco1_cones.py`` reads the synthesized netlist of the patched RTL and finds the registers that
+   ``apb_pprot[0]`` reaches through logic. It collects the fan-in cone of each of their D pins back to registers,
+   macros and ports.
+#. The cone gates are created in release 1.0's database as new cells, and the D pins of those registers are moved
+   onto them. The patch adds no register, so every cone source is found by its name.
+#. Gates and hold buffers left without loads are removed, working back from the old D nets. A cell driven by a port
+   stays, so that every port keeps its buffer.
+#. A port that gains its first load gets a ``BUFx4_ASAP7_75t_L``, as the flow gives every other input. Other port
+   inputs of the cones are joined to the output of the port's existing buffer, behind its hold buffers.
+#. The new cells are placed at the mean position of the pins that they connect and legalized with every existing
+   cell locked. The fill is taken out for the legalization and put back by the final stage.
+#. The wires of every net whose pins changed are removed, and those nets are routed incrementally. The script fails
+   if the router leaves a violation.
+
+The copied cones get no hold buffers from the script. The ECO stage that follows adds them only where signoff's bound
+of 0 fails. ``build/eco1/flow/reports/functional_eco.txt`` lists the cone search, every changed cell and the nets
+routed again.
+
+ECO targets
+-----------
+
+``signoff/cjt_reconstructor_eco1.toml`` includes the same locked limits as release 1.0 and judges the ECO database.
+Its ``[frozen]`` table compares that database with release 1.0's and keeps the ports, pins, pin order, outline,
+placement and clock tree. The cells that the ECO removes are listed under ``except`` by their exact names, taken from
+the change report, with the reason. The size of the ECO is held by these goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 200
+     - 152 cone gates, 1 port buffer, and up to 2 hold buffers for each of the 22 changed endpoints (197)
+   * - ``cells_removed``
+     - 100
+     - The old cones' gates and the hold buffers on the old D nets. Release 1.0's database and the 22 endpoints fix
+       them at 92, and the bound rounds that up
+   * - ``cells_moved``
+     - 0
+     - Every existing cell is locked while the new cells are legalized
+   * - ``cells_resized``
+     - 10
+     - The ECO resizes nothing, and the bound leaves room for the ECO stage's slew and setup repair
+   * - ``nets_rerouted``
+     - 450
+     - The 287 nets whose pins the ECO changes, plus the neighbouring nets that the router moves (signoff counted 381
+       in all)
+
+Development run
+---------------
+
+The figures of this section come from the ECO development run in ``build/eco1`` at commit f9361de. The cone search
+found 22 endpoints, all in ``u_apb_regs``: ``apb_pslverr``, ``enable``, ``irq_enable[3:1]``, ``n3[5:0]``,
+``num_subbands[4:0]``, ``num_trp_m1[1:0]``, ``status_flags[3:1]`` and ``u_config_crossing.resend``. Their cones hold
+152 gates and 73 sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ECO result
+     - Count
+   * - Cells added
+     - 153, the cone gates and ``eco1_apb_pprot_0_buffer``
+   * - Cells reconnected
+     - 22, the changed registers
+   * - Cells removed
+     - 92, 77 old cone gates and 15 hold buffers on the old D nets
+   * - Cells moved, resized
+     - 0, 0
+   * - Nets routed by the ECO
+     - 287, with 0 router violations
+   * - Run time
+     - 405 s
+
+The ECO stage found nothing to repair. The table sets its timing against that of the same stage after its repair
+in the release run of release 1.0 (commit 8c1062a, ``build/flow/reports/eco.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ECO stage figure
+     - Release 1.0, release run
+     - Release 1.1, development run
+   * - ``func`` setup at SS
+     - +44.66 ps
+     - +44.65 ps
+   * - ``func`` hold at FF
+     - +5.03 ps
+     - +5.03 ps
+   * - ``shift`` hold at SS, at FF
+     - +32.45 ps, +9.02 ps
+     - +32.45 ps, +9.02 ps
+   * - Placed cells
+     - 59,488
+     - 59,549
+
+The ECO stage times ``shift`` with the committed SDC, in which OpenSTA leaves the flip-flops behind clock gates
+unclocked (see `Modes`_), so its ``shift`` figures leave them out. Signoff and the hand-off reports time them.
+
+On the ECO database, signoff's ``frozen`` check passed once the 92 removed cells were listed, with 0 changes to the
+ports, pins, pin order, outline and clock tree. Its ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim``
+checks passed. The bench passed all twelve runs (the eleven of release 1.0 and ``+test=privilege``), and the mutant
+check caught 96.7% of the mutants (29 of 30, the survivor being equivalent) and 100% of the control mutants.
+
+Verification of release 1.1
+---------------------------
+
+Release 1.1's bench is the patched copy in ``build/eco1/src/tb``. It adds ``+test=privilege`` to the runs of
+`Verification`_. In the other runs every write is privileged, with ``apb_pprot[2:1]`` drawn at random, and reads
+draw all of ``apb_pprot`` at random. The four-state bench makes every access privileged. Release 1.1's sign-off,
+project checks and activity run use these copies, and those of release 1.0 keep the locked benches.
+
+A refused write that started a configuration transfer of unchanged values would leave the core's word as it was,
+so ``+test=privilege`` looks for the transfer by its delay. A privileged CONFIG write follows each refused CTRL or
+CONFIG write at once, and the first word of a report is presented just after the idle handshake bound of the
+Interface description (section Configuration). A transfer started by the refused write holds the new word back,
+the report then runs on the old configuration, which has another TRP count, and the bench fails. Every register is
+read back after each refused write.

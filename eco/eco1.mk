@@ -56,4 +56,16 @@ eco1-checks:
 	  TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR)/checks \
 	  THROUGHPUT_ARGS="--log build/signoff/cjt_reconstructor_eco1/bench/run.test=workload.log" project-checks
 
+# Time the ECO's endpoints in the views of release 1.0 and of release 1.1
+.PHONY: eco1-timing
+
+eco1-timing:
+	@mkdir -p $(ECO_DIR)/timing
+	@for release in 1.0:$(VIEWS_DIR) 1.1:$(ECO_VIEWS_DIR); do for corner in SS FF; do \
+	  report=$(ECO_DIR)/timing/release_$${release%%:*}_$$corner.txt; \
+	  env FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$${release#*:} CORNER=$$corner CONE_FILE=$(ECO_FLOW_DIR)/eco1_cones.tcl \
+	    sta -no_init -no_splash -exit -threads $(THREADS) eco/eco1_timing.tcl > $$report || { tail -n 5 $$report; exit 1; }; \
+	  tail -n 1 $$report; \
+	done; done
+
 endif

@@ -189,5 +189,6 @@ Not covered
 Only FF was timed flat, and SS setup was not. The clock ports keep the SDC's ``BUFx4_ASAP7_75t_L`` as a stand-in for
 the SoC's clock driver, so the input figures hold for that driver only. The parent has no wiring or clock tree of its
 own beyond the joined port nets, and the instances are not placed or mirrored. The unclocked count looks at the rising
-edge, which is the active edge of all registers in the block. The figures are from the release 1.0 views only, and the
-check is not part of ``make signoff``.
+edge, which is the active edge of all registers in the block. The figures above are from the release 1.0 views. The
+check has since joined the project checks of ``make signoff``, and on the release 1.1 views of the ECO development run
+(``build/eco1/checks``) it read a worst hold of +5.0 ps in the parent in both modes.

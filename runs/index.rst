@@ -173,6 +173,34 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged (and 0 at four more seeds)
      - 10,586 (8,198 cells and 2,388 macros)
 
+   * - hand-off views and checks for release 1.1 on the release 1.0 layout (:doc:`handoff-1.1`)
+     - layout of 8c1062a, scripts of f9361de
+     - ``shift`` SDC, timing and models, clock tree and floorplan checks
+     - +751.5 (``shift``)
+     - 0
+     - +5.0 at FF (``shift``)
+     - \-
+     - \-
+     - \-
+   * - flat timing of two instances (:doc:`flat-parent`)
+     - views of 8c1062a, checkout of 09c4530 with the scripts of f9361de
+     - flat timing at FF, ``func`` and ``shift``
+     - +214.9 at FF (parent)
+     - 0
+     - +5.0 at FF (parent)
+     - \-
+     - \-
+     - \-
+   * - ECO for release 1.1, development run (:doc:`eco1`)
+     - f9361de on the database of 8c1062a
+     - functional ECO, ECO stage, GDS, views, signoff ``frozen`` and logic checks
+     - +44.65 (extracted)
+     - 0
+     - +5.03 at FF
+     - \-
+     - 0 router violations
+     - 59,549 placed cells (59,488 before)
+
 .. toctree::
    :hidden:
 
@@ -188,3 +216,6 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    hold-buffers
    eco
    signoff-closure
+   handoff-1.1
+   flat-parent
+   eco1

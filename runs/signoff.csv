@@ -15,3 +15,19 @@ cjt_reconstructor,setup_slack_ns,0.044659
 cjt_reconstructor,synth_cells,55014
 cjt_reconstructor,timed_endpoints,25462
 cjt_reconstructor,wire_length_um,253148
+cjt_reconstructor_eco1,bench_lanes,12
+cjt_reconstructor_eco1,bench_report_cycles,7296
+cjt_reconstructor_eco1,cell_area_um2,8202.62
+cjt_reconstructor_eco1,core_area_um2,22833.8
+cjt_reconstructor_eco1,die_area_um2,24176.5
+cjt_reconstructor_eco1,excepted_endpoints,160
+cjt_reconstructor_eco1,exceptions,14
+cjt_reconstructor_eco1,hold_slack_ns,0.005026
+cjt_reconstructor_eco1,max_delays_ns,11
+cjt_reconstructor_eco1,period_ns,1
+cjt_reconstructor_eco1,power_mw,38.2495
+cjt_reconstructor_eco1,report_cycle_margin,904
+cjt_reconstructor_eco1,setup_slack_ns,0.044653
+cjt_reconstructor_eco1,synth_cells,54923
+cjt_reconstructor_eco1,timed_endpoints,25462
+cjt_reconstructor_eco1,wire_length_um,253379

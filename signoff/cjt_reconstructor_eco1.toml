@@ -119,3 +119,24 @@ except = [
   "hold6474", "hold6475", "hold6486", "hold6489", "hold6495", "hold6498", "hold6503", "hold6505", "hold6511",
   "hold6548", "hold6555", "hold6560", "hold6585", "hold6596", "hold6600",
 ]
+
+# ECO size, derived in the specification's section on release 1.1
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_removed"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 450
