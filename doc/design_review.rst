@@ -12,8 +12,8 @@ which ended in SIGNOFF PASS. Rows 18 to 20 come from a review of the
 architecture changes made after the second review (output gain, ``report_first``, configuration word, reset
 synchronizers, buffer and queue release, event crossings), made by working cases through the RTL and the model.
 Rows E1 to E4 come from the review of release 1.1, the refusal of unprivileged writes made as an ECO on the
-database of release 1.0 (Specification, section Release 1.1). Their status is that of the ECO development run in
-``build/eco1`` at commit f9361de.
+database of release 1.0 (Specification, section Release 1.1). Their status is that of the release run of commit
+6a40c7f, which repeated the ECO development run of commit f9361de.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,7 @@ database of release 1.0 (Specification, section Release 1.1). Their status is th
      - The ECO gives the newly loaded port a ``BUFx4_ASAP7_75t_L``, as the port buffering does, and joins the other
        port inputs of the cones to the outputs of the existing port buffers, before the hold repair
      - signoff ``electrical`` of the ECO configuration
-     - buffer ``eco1_apb_pprot_0_buffer`` added. ``electrical`` not yet run on the ECO database, and the ECO stage
-       found no slew, capacitance or fanout violation
+     - buffer ``eco1_apb_pprot_0_buffer`` added; ``electrical`` passes on the ECO database (13 of 13 items)
    * - E3
      - The other benches refuse their own writes under release 1.1. The four-state bench writes CONFIG and CTRL with
        ``apb_pprot`` = 0, so the enable stays 0 and it times out. The activity run's bench drives a random
@@ -202,8 +201,8 @@ database of release 1.0 (Specification, section Release 1.1). Their status is th
        ``RTL_DIR`` and ``TB_DIR`` of ``build/eco1/src``), and release 1.0's keep the locked benches
      - ``make eco-signoff`` project checks, power views
      - the locked four-state bench on the patched RTL fails with 0 of 16 beats in both release orders, and 9 of the
-       11 locked bench runs fail. The power view of release 1.1 is built (37.31 mW at TT, estimate). The project
-       checks of ``make eco-signoff`` not yet run
+       11 locked bench runs fail. With the patched copies, the four-state check and the power views of release 1.1
+       pass in ``make eco-signoff`` (37.31 mW at TT, estimate)
    * - E4
      - A refused write that starts a configuration transfer cannot be seen by the planned test, since a transfer of
        unchanged values leaves the core's word as it was.

@@ -11,7 +11,8 @@ This guide gives what you need to place, connect, time and test an instance. Rel
 1.0 with one ECO in the APB registers, so many figures are those of release 1.0, and each figure names its run:
 
 - the ECO development run in ``build/eco1`` at commit f9361de, whose views of release 1.1 are in
-  ``build/eco1/views``,
+  ``build/eco1/views``; the release run (``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 6a40c7f)
+  repeated its database, sign-off figures and checks exactly,
 - the run of commit 95a0c73, a full ``make signoff`` of release 1.0 from a clean clone that gave SIGNOFF PASS with
   every project check passing (views in ``build/views``), for the figures that the ECO leaves as they were,
 - the runs on the release 1.0 layout recorded in Hand-off views for release 1.1 and in Flat timing of two instances.
@@ -329,7 +330,8 @@ release 1.1, section Clock latency):
      - 83.8 ps
      - 48.3 ps
 
-The clock tree check was not run on the ECO database in the development run.
+On the ECO database the clock tree check (release run of 6a40c7f, ``build/eco1/checks/logs/clock_tree_SS.log``)
+read a ``clk`` latency of 343.1 ps at SS and 205.2 ps at FF, with skews of 34.7 and 22.7 ps.
 
 The block's own timing in release 1.1 is summarized below (first lines of ``timing_MODE_CORNER.txt``, ECO
 development run).
@@ -471,8 +473,9 @@ capture register by +6.6 ps, which is the 0.9 ps in the table.
 No hold margin was therefore added to the block for flat timing. Note that a clock tree of yours above the two
 ``clk`` pins adds its own delay and spread in the same way, and the input paths pay for it. Release 1.1's worst input
 hold at FF is 21.9 ps (``apb_pwrite``), which leaves room for that. The figures above come from the views of release
-1.0. ``make eco-signoff`` runs the same check on the views of release 1.1, and the ECO development run did not run
-it.
+1.0. On the views of release 1.1 (release run of 6a40c7f, ``build/eco1/checks/flat/logs``) every class reads as
+above except input port to register, which reads 21.3 ps in the parent against 21.9 ps alone in both modes, at
+``apb_pslverr``'s register, the end of the new path from ``apb_pprot[0]``.
 
 
 Power

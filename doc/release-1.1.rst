@@ -12,8 +12,16 @@ tree check that measures the clock latency as signoff does, and a flat timing ch
 Release 1.1 is built by ``make eco1`` and signed off by ``make eco-signoff THREADS=8 RELEASE=1``, which runs
 ``signoff`` with ``signoff/cjt_reconstructor_eco1.toml`` under the release bars and then the project's checks on the
 ECO database, with the patched RTL and benches. On a clean checkout make first builds the final database of release
-1.0. ``make signoff`` still builds and signs off release 1.0 alone. The figures of this note come from the ECO
-development run in ``build/eco1`` at commit f9361de.
+1.0. ``make signoff`` builds and signs off release 1.0 and then runs ``make eco-signoff`` with the same arguments.
+
+The release run was ``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 6a40c7f. It rebuilt release
+1.0 and signed it off under the release bars (SIGNOFF PASS, 29 checks passed, ``record`` among them), passed the
+project's checks on it, made the ECO, and signed off release 1.1 under the release bars: SIGNOFF PASS with all 30
+checks that apply passed (antenna, rebuilt, levels and faults not applicable), ``frozen``, ``goals`` and ``record``
+among them. The project's checks then passed on the ECO database. Setup slack is +44.7 ps at SS and hold slack +5.0
+ps at FF, with 59,549 placed cells on release 1.0's die of 183.114 x 132.030 um and 7,296 cycles for a full report.
+The ECO added 153 cells, removed 92, moved and resized none, and signoff counted 381 nets rerouted. These figures
+equal those of the ECO development run at commit f9361de, which ``runs/signoff.csv`` records.
 
 Delivered views
 ===============
@@ -115,38 +123,39 @@ this checkout also gets them.
 What was run
 ============
 
-- The ECO development run in ``build/eco1`` at commit f9361de: ``make eco1``, which synthesized the patched RTL,
-  ran the functional ECO on release 1.0's final database (153 cells added, 92 removed, 0 moved, 0 resized, 287 nets
-  routed, 0 router violations), the ECO stage (nothing to repair, ``func`` setup +44.65 ps at SS and hold +5.03 ps at
-  FF), the final stage, GDS and every view. Placed cells went from 59,488 to 59,549.
-- In the same run, signoff with the ECO configuration: ``frozen``, which failed with the 92 removed cells before they
-  were listed and passed with them, and ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim``, which
-  passed. The bench passed all twelve runs on the patched RTL, and the mutant check caught 96.7% of the mutants (29
-  of 30, the survivor being equivalent) and 100% of the control mutants.
+- The release run above, with every check of both configurations and the project's checks on both databases:
+  scan shift through all eight chains, the four-state simulation (release 1.1 with its patched bench), SLVT share,
+  outline, clock tree at SS and FF, clock-pin slew, throughput, the abstract's keep-out and the flat parent at FF in
+  ``func`` and ``shift``.
+- CI (``.ci/run``) on a clean clone of commit 6a40c7f with an empty HOME and THREADS=6, alongside the release run:
+  exit 0 in 10.2 minutes, with signoff ``lock``, ``design``, ``bench`` and ``mutants`` of release 1.1 among its steps.
+- The ECO development run in ``build/eco1`` at commit f9361de and its record run (``signoff --record``), which gave
+  the same figures as the release run (run record Release 1.1 ECO).
 - ``+test=privilege`` on the RTL of release 1.0, which failed as it must (``PSLVERR 0, expected 1``). The locked
   four-state bench on the patched RTL, which failed with 0 of 16 beats in both release orders, and the eleven locked
   bench runs on the patched RTL, of which 9 failed.
 - The hand-off scripts and the clock tree and floorplan checks on the release 1.0 layout, recorded in Hand-off views
   for release 1.1, each also seen to fail on a bad input.
-- ``make flat-parent`` on the views of release 1.0, at FF in ``func`` and ``shift``, recorded in Flat timing of two
-  instances, and seen to fail with a 10 ps margin.
+- ``make flat-parent`` on the views of release 1.0 and of release 1.1, at FF in ``func`` and ``shift``, recorded in
+  Flat timing of two instances, and seen to fail with a 10 ps margin.
+- ``make eco1-timing``, which times the 22 changed endpoints in the views of both releases.
 
 What was not run
 ================
 
-- In the ECO development run, signoff's layout, timing, electrical, power, IR drop, DRC, LVS and goal checks on the
-  ECO database, and the project's checks on it (scan shift, four-state, SLVT share, outline, clock tree, clock slew,
-  throughput, abstract and flat parent). ``make eco-signoff RELEASE=1`` runs all of them.
-- The flat timing check on the views of release 1.1, and flat timing at SS.
-- What release 1.0 did not run remains unrun: LVS with device extraction, DRC on every window, antenna rules, SRAM
-  timing and power at SS and FF, and glitch power (Release 1.0, section What was not run).
-- The ECO stage's setup repair, ``shift`` repair and second round: the ECO database did not need them either.
+- Flat timing at SS, and flat timing with the SoC's own clock driver in place of the SDC's ``BUFx4``.
+- What release 1.0 did not run remains unrun: LVS with device extraction, DRC on every window (the release run of
+  release 1.1 judged 54 of 266 windows at the default draw), antenna rules, SRAM timing and power at SS and FF, and
+  glitch power (Release 1.0, section What was not run).
+- The ECO stage's setup repair, ``shift`` repair and second round: the ECO database did not need them.
+- ``signoff --early`` on release 1.1, which places nothing of its own.
 
 Known limits
 ============
 
-- Hold at the APB inputs at FF is 21.9 ps, against 31.2 ps in release 1.0, because the copied cones carry no hold
-  buffers. In the flat timing check on the views of release 1.0, input hold lost at most 0.9 ps in the parent.
+- Hold to the 22 changed APB registers at FF is 21.9 ps, against 31.2 ps in release 1.0 (``make eco1-timing``),
+  because the copied cones carry none of the hold buffers of the old D nets. In the flat timing check, input hold
+  lost at most 0.9 ps in the parent.
 - The ECO stage times ``shift`` with the committed SDC, so its ``shift`` figures leave out the registers behind the
   clock gates. Signoff and the hand-off reports time them.
 - The ``[frozen]`` exceptions name the 92 removed cells of release 1.0's database as the ECO's change report gives

@@ -1391,7 +1391,8 @@ Build as an ECO
 ---------------
 
 The change is made as an ECO on the final database of release 1.0. Release 1.0's ``rtl/``, ``tb/``, constraints and
-flow scripts stay as they are, so ``make signoff`` still rebuilds and signs off release 1.0. The RTL and bench
+flow scripts stay as they are, so ``make signoff`` still rebuilds and signs off release 1.0, and then makes and
+signs off the ECO with ``make eco-signoff``. The RTL and bench
 changes are the patches ``eco/privileged_writes_rtl.patch`` and ``eco/privileged_writes_tb.patch``, which
 ``make eco1-src`` applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/src``.
 
@@ -1458,7 +1459,8 @@ the change report, with the reason. The size of the ECO is held by these goals:
 Development run
 ---------------
 
-The figures of this section come from the ECO development run in ``build/eco1`` at commit f9361de. The cone search
+The figures of this section come from the ECO development run in ``build/eco1`` at commit f9361de. The release run
+(``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 6a40c7f) repeated every one of them. The cone search
 found 22 endpoints, all in ``u_apb_regs``: ``apb_pslverr``, ``enable``, ``irq_enable[3:1]``, ``n3[5:0]``,
 ``num_subbands[4:0]``, ``num_trp_m1[1:0]``, ``status_flags[3:1]`` and ``u_config_crossing.resend``. Their cones hold
 152 gates and 73 sources.

@@ -9,7 +9,21 @@ script and runs ``eco/eco1.tcl`` on release 1.0's ``build/flow/6_final.odb``. Th
 stage, GDS and views follow in ``build/eco1/flow`` and ``build/eco1/views``.
 
 This record is of the development run in ``build/eco1`` at commit f9361de, with the goals and ``[frozen]`` list
-added after it. Its start was the release 1.0 build of commit 8c1062a.
+added after it. Its start was the release 1.0 build of commit 8c1062a. The signoff run with ``--record`` on it passed
+all 29 checks that applied (``record`` not compared, since its figures were being written). The release run,
+``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 6a40c7f, rebuilt release 1.0 and repeated the ECO
+from it: the same 153 cells added and 92 removed, the same sign-off figures, and SIGNOFF PASS under the release bars
+with 30 checks passed, ``frozen``, ``goals`` and ``record`` among them. The project checks passed on both databases.
+From its log::
+
+   SIGNOFF PASS cjt_reconstructor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PROJECT CHECKS PASS
+   PASS  frozen       7 of 7 items passed, 169 s
+           note: placement: frozen.except allows 92 changes
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cjt_reconstructor_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PROJECT CHECKS PASS
 
 Cones
 -----

@@ -200,6 +200,15 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - \-
      - 0 router violations
      - 59,549 placed cells (59,488 before)
+   * - release run of releases 1.0 and 1.1 (:doc:`eco1`, Release 1.1 note)
+     - 6a40c7f, clean clone
+     - ``make signoff RELEASE=1``: release 1.0 and the ECO, SIGNOFF PASS for both
+     - +44.65 (1.1), +44.66 (1.0)
+     - 0
+     - +5.03 at FF
+     - \-
+     - 0 router violations, 0 DRC markers judged
+     - 59,549 placed cells (1.1), 59,488 (1.0)
 
 .. toctree::
    :hidden:
