@@ -72,6 +72,13 @@ proc read_parasitics {} {
         error "the layout has no routed nets to extract"
       }
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+      # Annotate the extraction through a SPEF
+      # extract_parasitics fills only the database, so without this the timer would see no wire on any net.
+      close [file tempfile spef check_parasitics.spef]
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
     }
     placement {
       puts "$::check_name: note: parasitics are estimated from placement, not extracted"

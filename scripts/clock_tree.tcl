@@ -59,15 +59,6 @@ if {[catch {
   read_mode $mode
   read_parasitics
 
-  # Annotate the extracted parasitics through a SPEF
-  # extract_parasitics fills only the database, so without this the timer would see no wire on any net.
-  if {$parasitics eq "extract"} {
-    close [file tempfile spef clock_tree.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-  }
-
   foreach port $clock_ports {
 
     # Check that the tree was built
