@@ -181,6 +181,10 @@ Not run
 
 ``make views`` was not run as a whole, because the release 1.0 build is older than the checkout and make would
 rebuild every stage. The scripts ran directly, as the rules run them. The func models at TT and FF were not written
-again, and no shift model was read into a parent. Sign-off and CI were not run. ``scripts/check_common.tcl``, which
-``scripts/clock_slew.tcl`` shares, still extracts without annotating the timer. It does not change that check's
-verdict today, since no SDC sets a clock-path slew limit.
+again, and no shift model was read into a parent. Sign-off and CI were not run here; the release run of commit
+6a40c7f later built every view with ``make views`` and ran both.
+
+``scripts/check_common.tcl``, which ``scripts/clock_slew.tcl`` shares, extracted without annotating the timer too.
+The read-back has since moved from ``clock_tree.tcl`` into its ``read_parasitics``, so every check that extracts gets
+it. On the release run's layout of release 1.0 the clock tree check then printed the same lines at SS and FF as in
+that run. The clock-pin slew check stops before it times anything, since no SDC sets a clock-path slew limit.

@@ -98,8 +98,6 @@ Known limits, though no check fails on them:
 - One mutant survivor in release 1.1's draw (the unpacker's clock-gate enable held at 1) changes no output
   (runs/mutants); release 1.0's draw has three.
 - The Liberty models' SRAM arcs rest on the typical views.
-- `scripts/check_common.tcl` reads its extraction only into the database, the fault that the clock tree check had;
-  its other user, the clock-pin slew check, is not applicable.
 - CI runs `signoff --early` on release 1.0's placed database only, since the ECO places no design of its own.
 
 ## Checks
