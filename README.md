@@ -18,7 +18,9 @@ northeast corner. Wires are not drawn.
 the ECO and its views and ran `make eco-signoff` under the same bars. `signoff` (version 1.6d) passed all 30 checks
 that apply to release 1.1 (antenna, rebuilt, levels and faults not applicable), `frozen`, `goals` and `record` among
 them, and all 29 that apply to release 1.0, and the project's own checks passed on both. Later commits than 6a40c7f
-change only documents and records. Release 1.1 refuses APB writes with `apb_pprot[0]` = 0
+change documents and records, and move the clock tree check's extraction read-back into the checks' shared
+`scripts/check_common.tcl` (commit a04249a); the clock tree check then printed the same lines on the release run's
+layout. Release 1.1 refuses APB writes with `apb_pprot[0]` = 0
 (`apb_pslverr` = 1, no effect) and is otherwise release 1.0. It is made as an ECO on release 1.0's final database:
 the RTL and bench changes are patches in `eco/`, and `eco/eco1.tcl` takes the fan-in cones of the 22 changed
 registers from the resynthesized patched RTL into the routed database, removes the 92 cells left without loads,
