@@ -61,8 +61,8 @@ still builds release 1.0 and writes its views into ``build/views`` (``VIEWS_DIR`
 ``build/flow``). In the run of commit 95a0c73 ``make views`` took about 10 minutes on 8 threads, 3.5 of them in the
 activity simulation for the power report, which runs again only when the netlist has changed.
 
-The table names the files of release 1.1 in ``build/eco1/views``. Release 1.0's ``build/views`` has the same files
-apart from the ``shift`` models.
+The table names the files of release 1.1 in ``build/eco1/views``. A rebuild of release 1.0 from this checkout writes
+the same files into ``build/views``. Release 1.0 as first handed over (commit 8c1062a) had no ``shift`` models.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +632,8 @@ Known limits
 
 - Hold is thin at FF: +5.0 ps inside the block, 21.9 ps at the APB inputs and 29.1 ps at the report inputs. Timed
   flat in a parent without a clock tree of its own, the block's internal hold does not change and input hold loses
-  up to 0.9 ps (`Flat timing in the parent`_, on the views of release 1.0). Input hold depends on where your clock
-  arrives against the block's mean.
+  up to 0.9 ps (`Flat timing in the parent`_, on the views of release 1.0, and 0.6 ps on those of release 1.1).
+  Input hold depends on where your clock arrives against the block's mean.
 - 566 drivers have no parasitics in the SPEF of release 1.1 (the first lines of each timing report), one fewer than
   in release 1.0 because ``apb_pprot[0]`` is now read. They are 482 dummy loads of the clock tree, 20 unread input
   ports and 64 basis-table read-data bits that nothing reads (bits 63 to 48 of each table), and none of them drives
