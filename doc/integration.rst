@@ -632,7 +632,7 @@ Known limits
 
 - Hold is thin at FF: +5.0 ps inside the block, 21.9 ps at the APB inputs and 29.1 ps at the report inputs. Timed
   flat in a parent without a clock tree of its own, the block's internal hold does not change and input hold loses
-  up to 0.9 ps (`Flat timing in the parent`_, on the views of release 1.0, and 0.6 ps on those of release 1.1).
+  up to 0.9 ps (`Flat timing in the parent`_, on the views of release 1.0, and 0.5 ps on those of release 1.1).
   Input hold depends on where your clock arrives against the block's mean.
 - 566 drivers have no parasitics in the SPEF of release 1.1 (the first lines of each timing report), one fewer than
   in release 1.0 because ``apb_pprot[0]`` is now read. They are 482 dummy loads of the clock tree, 20 unread input
