@@ -121,8 +121,8 @@ had on the old D nets. The ECO stage repairs only below 0, so it added none. The
 Goals
 -----
 
-The configuration holds the ECO to goals derived from this run's cone search, before its figures were known to
-sign-off: at most 200 cells added (the 152 cone gates, one port buffer and up to two hold buffers for each of the 22
+The configuration holds the ECO to goals derived from this run's change report and from sign-off's first
+``frozen`` run on it: at most 200 cells added (the 152 cone gates, one port buffer and up to two hold buffers for each of the 22
 endpoints), at most 100 removed (the old cones and their D-pin hold buffers, which release 1.0's database fixes at
 92), none moved, at most 10 resized (room for the ECO stage's slew and setup repair) and at most 450 nets rerouted
 (the ECO's 287 and the neighbours that the router moves). The Specification, section Release 1.1, gives the same
