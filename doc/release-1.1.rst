@@ -129,6 +129,7 @@ What was run
   ``func`` and ``shift``.
 - CI (``.ci/run``) on a clean clone of commit 6a40c7f with an empty HOME and THREADS=6, alongside the release run:
   exit 0 in 10.2 minutes, with signoff ``lock``, ``design``, ``bench`` and ``mutants`` of release 1.1 among its steps.
+  Again on commit 470f7fe, after ``.ci/run`` came to install ``patch`` and ``rsync``: exit 0 in 9.9 minutes.
 - The ECO development run in ``build/eco1`` at commit f9361de and its record run (``signoff --record``), which gave
   the same figures as the release run (run record Release 1.1 ECO).
 - ``+test=privilege`` on the RTL of release 1.0, which failed as it must (``PSLVERR 0, expected 1``). The locked

@@ -133,8 +133,8 @@ a bad input. `make signoff RELEASE=1` applies signoff's release bars to both rel
 SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; without it, signoff's `record` check compares each run's main
 figures with that file.
 
-What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 6a40c7f with an empty HOME and
-THREADS=6: exit 0 in 10.2 minutes on this machine, while the release run shared it):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 470f7fe with an empty HOME: exit 0
+in 9.9 minutes on this machine; on commit 6a40c7f at THREADS=6 alongside the release run it took 10.2):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants` of release 1.0, with three survivors
   that change no output (runs/mutants).
