@@ -10,7 +10,9 @@ FLOW_DIR ?= build/flow
 RTL_DIR ?= rtl
 TB_DIR ?= tb
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
-export FLOW_HOME THREADS FLOW_DIR RTL_FILES
+DESIGN ?= cjt_reconstructor
+LEVEL_SETTINGS ?=
+export FLOW_HOME THREADS FLOW_DIR RTL_FILES DESIGN LEVEL_SETTINGS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -28,7 +30,7 @@ define run_stage
 	@$(if $(TIMER),cat $(FLOW_DIR)/logs/$(1).time | tee -a $(FLOW_DIR)/logs/runtime.txt)
 endef
 
-COMMON := flow/settings.tcl flow/common.tcl
+COMMON := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: lib synth scan floorplan tapcell pdn global_place resize detail_place place check-floorplan flow-clean \
@@ -56,7 +58,7 @@ $(FLOW_DIR)/lib/stamp:
 	@echo "lib: unpacked $$(ls $(FLOW_DIR)/lib/*.lib | wc -l) Liberty files"
 	@touch $@
 
-$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(FLOW_DIR)/lib/stamp
+$(FLOW_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(FLOW_DIR)/lib/stamp
 	$(call run_stage,synth,$(YOSYS) -l $(FLOW_DIR)/logs/synth.yosys.log -c flow/synth.tcl)
 
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_synth.v flow/scan.tcl $(COMMON)
@@ -132,12 +134,11 @@ $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/6_final.odb flow/layout_image.py
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream_gds.py
 	$(call run_stage,gds,klayout -zz -r flow/stream_gds.py -rd layout_def=$(FLOW_DIR)/6_final.def -rd layout_gds=$@ \
-	  -rd platform=$(PLATFORM_DIR) -rd design_name=cjt_reconstructor)
+	  -rd platform=$(PLATFORM_DIR) -rd design_name=$(DESIGN))
 
 # Hand-off views
 
 VIEWS_DIR ?= build/views
-DESIGN := cjt_reconstructor
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_REPORTS := $(VIEWS_DIR)/reports
@@ -225,7 +226,7 @@ flow-clean:
 
 # Tests of the project's own
 
-SIGNOFF_CONFIG := signoff/cjt_reconstructor.toml
+SIGNOFF_CONFIG ?= signoff/cjt_reconstructor.toml
 TEST_DIR := build/test
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(THREADS)
 
@@ -277,6 +278,7 @@ ci-early: $(FLOW_DIR)/4_3_detail_place.odb
 
 include scripts/signoff.mk
 include eco/eco1.mk
+include cjt_reconstructor16/level.mk
 
 # RELEASE=1 applies the release bars, with or without SIGNOFF_ARGS
 SIGNOFF_ARGS ?=

@@ -81,3 +81,9 @@ set route_hold_margin 8
 set slow_corner SS
 set fast_corner FF
 set slvt_dont_use {DFF*_75t_SL SDF*_75t_SL ICG*_75t_SL TIE*_75t_SL}
+
+# Level settings
+# A derivative level overrides the values above in a settings file of its own, named by LEVEL_SETTINGS.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
