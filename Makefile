@@ -201,8 +201,8 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 $(ACTIVITY_DIR)/workload.saif: $(FLOW_DIR)/6_final.odb flow/power_activity.py scripts/scan_shift.py scripts/netlist.py \
   $(TB_DIR)/cjt_reconstructor_tb.sv $(TB_DIR)/cjt_stream_checker.sv $(wildcard $(TB_DIR)/models/*.sv) \
   $(wildcard tests/cases/workload_*.hex)
-	$(call run_stage,views_activity,python3 flow/power_activity.py --netlist $(FLOW_DIR)/6_final.v --work $(ACTIVITY_DIR) \
-	  --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR))
+	$(call run_stage,views_activity,python3 flow/power_activity.py --design $(DESIGN) --netlist $(FLOW_DIR)/6_final.v \
+	  --work $(ACTIVITY_DIR) --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR))
 
 $(VIEW_REPORTS)/power_TT.txt $(VIEW_REPORTS)/ir_drop_TT.txt &: $(FLOW_DIR)/6_final.odb $(ACTIVITY_DIR)/workload.saif \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/views_power.tcl $(COMMON)
@@ -287,12 +287,19 @@ RELEASE_ARGS := $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
 
-# Release 1.0 first, then the ECOs made on its database
-signoff: final gds views
-	@mkdir -p build/signoff build/checks
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
-	$(MAKE) --no-print-directory project-checks || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: release 1.0 not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+# Release 1.0 first, then the ECOs made on its database; the derivative beside them, at its own thread count
+signoff:
+	@mkdir -p build/signoff build/checks $(D16_DIR)
+	@$(MAKE) --no-print-directory d16-signoff > $(D16_DIR)/make_signoff.log 2>&1 & derivative=$$!; \
+	echo "make signoff: $(D16) runs beside release 1.0, log in $(D16_DIR)/make_signoff.log"; \
+	status=0; \
+	$(MAKE) --no-print-directory final gds views || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
+	  $(MAKE) --no-print-directory project-checks || status=1; \
+	  if [ $$status -ne 0 ]; then echo "make signoff: release 1.0 not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; \
+	fi; \
+	wait $$derivative || { status=1; echo "make signoff: $(D16) not signed off, see $(D16_DIR)/make_signoff.log"; }; \
+	tail -n 20 $(D16_DIR)/make_signoff.log; \
 	exit $$status

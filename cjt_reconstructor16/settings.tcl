@@ -3,6 +3,7 @@
 set design_name cjt_reconstructor16
 
 # Floorplan
-# Outline not fixed yet
-set core_sites 3311
-set core_rows 473
+# The outline is fixed from the derivative's first synthesis: 3,514 sites by 502 rows inside a 2.16 um margin, a die
+# of 194.076 x 139.860 um. The specification's section on the derivative derives it at 45% utilization and 1.4 to 1.
+set core_sites 3514
+set core_rows 502
