@@ -262,8 +262,23 @@ test-tree:
 	else echo "tree carry: the proof for bit 3 stopped without a counterexample"; tail -5 $(TEST_DIR)/tree_carry_bad.log; exit 1; fi
 
 # Continuous integration: function, then the flow through placement with the early sign-off run
+# Release 1.x and the derivative run side by side, each at its own thread count.
 
-ci: test ci-function ci-flow
+.PHONY: ci-release ci-d16
+
+ci: test
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-release ci-d16
+
+# Each side runs its steps in order, since steps of one side share a build folder.
+ci-release:
+	$(MAKE) --no-print-directory -j1 ci-function
+	$(MAKE) --no-print-directory -j1 ci-flow
+
+ci-d16:
+	$(MAKE) --no-print-directory -j1 d16-function
+	$(MAKE) --no-print-directory -j1 d16-place
+	$(MAKE) --no-print-directory -j1 d16-check-floorplan
+	$(MAKE) --no-print-directory -j1 d16-early
 
 ci-function: eco1-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function

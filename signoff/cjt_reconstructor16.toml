@@ -49,6 +49,12 @@ modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Coverage
+[[coverage.exclude]]
+module = "cjt_sequencer"
+text = ["if (two_pass && !pass) begin", "issue_port = (two_pass && !pass) ? port : port + 4'd1;"]
+reason = "with 16 lanes no group holds more coefficients than there are lanes, so no port takes a second pass"
+
 # Structure
 [[allow]]
 what = "constant_output"
