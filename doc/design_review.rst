@@ -13,7 +13,9 @@ architecture changes made after the second review (output gain, ``report_first``
 synchronizers, buffer and queue release, event crossings), made by working cases through the RTL and the model.
 Rows E1 to E4 come from the review of release 1.1, the refusal of unprivileged writes made as an ECO on the
 database of release 1.0 (Specification, section Release 1.1). Their status is that of the release run of commit
-6a40c7f, which repeated the ECO development run of commit f9361de.
+6a40c7f, which repeated the ECO development run of commit f9361de. Rows D1 to D6 come from the review of the 16-lane
+derivative ``cjt_reconstructor16`` (Specification, section Derivative with 16 lanes). Their status is that of the
+derivative's first synthesis and floorplan, before any of its sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,55 @@ database of release 1.0 (Specification, section Release 1.1). Their status is th
      - passes on the patched RTL. Fails on the RTL of release 1.0 (``PSLVERR 0, expected 1``). A transfer started
        by a refused write of the same value delayed the new configuration about 25 ns past the bound in a probe of
        the bench
+   * - D1
+     - The architecture issued into a subband buffer 11 cycles before the predicted end of its readout. With 16
+       lanes, a drop of ``precoder_ready`` near that end left reads of the buffer pending while the next subband's
+       writes landed on the single-port buffer.
+     - serious
+     - None in the design. A buffer is already issued into only after its readout has ended (Specification, section
+       Throughput, and row 12), and only the architecture's text was corrected. With 16 lanes the hand-over sets the
+       pace of every subband, so it is tested at that lane count
+     - The derivative's backpressure run, which drops ``precoder_ready`` within the last 16 cycles of a readout, shows
+       that it did and matches the model
+     - not yet run
+   * - D2
+     - The four-state and scan shift simulations instantiate ``cjt_reconstructor``. On the derivative they fail, or
+       simulate the 12-lane RTL when ``rtl/`` is on the path.
+     - moderate
+     - The top is renamed in every bench, script and constraint that names it, and scripts take the name from the
+       level's settings where they can
+     - The derivative's project checks (scan shift simulation, four-state simulation) on its own netlist and RTL
+     - not yet run
+   * - D3
+     - Release 1.0's flow holds ``scan_enable`` at the port in ``shift``, so its repair stages leave the flip-flops
+       behind clock gates unclocked. On the derivative's longer chains, ``shift`` hold would be found only by
+       sign-off.
+     - moderate
+     - The derivative's ``shift`` SDC holds ``scan_enable`` at the ``SE`` pins of the scan flip-flops, and its
+       flow's ECO stage reads it as sign-off does. Release 1.0 keeps its own SDC so that it rebuilds exactly
+     - ``shift`` hold at FF in the derivative's ECO stage and in its sign-off
+     - not yet run
+   * - D4
+     - The block is one design, and sweeps are out of scope. A second hardening of the same RTL could read as a
+       comparison.
+     - moderate
+     - None needed. The derivative is the same design at the lane count for which the 6,400-cycle limit is stated,
+       with its own configuration, limits and views, and it is presented by its own figures and never as a
+       comparison
+     - README and Integration notes
+     - Integration notes, section The 16-lane derivative. The README does not present the derivative yet
+   * - D5
+     - Every new flip-flop is on ``clk``, so only the seven ``clk`` chains take them. The longest chain is about 975
+       flip-flops, not the 890 first estimated.
+     - minor
+     - The longest chain is sized as the ``clk`` flip-flops divided by seven, and the ``apb_pclk`` chain is unchanged
+     - The derivative's scan shift simulation and its ``shift`` timing
+     - first stitch at global placement: 955 flip-flops in chains 0 to 5, 954 in chain 6 and 123 in chain 7.
+       Simulation and timing not yet run
+   * - D6
+     - A cell ceiling of 140,000 admits far more than the derivative's synthesized netlist of about 64,000 cells,
+       against 102,000 for the released block.
+     - minor
+     - The ceiling stays at 102,000, twice the planned 51,000 cells, which were drawn for 16 lanes
+     - signoff ``size`` on the derivative
+     - not yet run. The first synthesis has 64,725 cells

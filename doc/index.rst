@@ -4,7 +4,8 @@ Iskar-CJT reconstructor
 
 ``cjt_reconstructor`` turns a UE's multi-TRP Type II CSI report into one concatenated, jointly normalized precoder for
 up to four TRPs of 32 ports, two layers and 19 subbands. It is hardened flat on ASAP7 at 1.0 GHz, and the SoC carries
-two instances, one for each cell group.
+two instances, one for each cell group. A derivative with 16 lanes, ``cjt_reconstructor16``, is hardened beside it
+for a SoC that needs a full report within 6,400 cycles.
 
 .. toctree::
    :maxdepth: 2

@@ -5,7 +5,8 @@ Integration notes
 ``cjt_reconstructor`` is handed to chip integration as one hard block, release 1.1. The SoC carries two instances,
 one for each cell group, and both are the same block with the same views. Each instance has its own report stream
 from a UCI decoder, precoder stream to a weight loader, APB window, interrupt, resets and scan chains. The instances
-share no logic, and the ID register reads the same in both, so software tells them apart by address.
+share no logic, and the ID register reads the same in both, so software tells them apart by address. A SoC that
+needs the 16-lane throughput uses the derivative of `The 16-lane derivative`_ instead.
 
 This guide gives what you need to place, connect, time and test an instance. Release 1.1 is the layout of release
 1.0 with one ECO in the APB registers, so many figures are those of release 1.0, and each figure names its run:
@@ -50,6 +51,46 @@ APB bridge ties ``apb_pprot`` to 0, every write is refused and the block never s
    * - APB input hold at FF
      - 21.9 ps, against 31.2 ps in release 1.0 (see `Port budgets and clock latency`_)
 
+
+The 16-lane derivative
+======================
+
+A SoC that needs a full report within 6,400 cycles uses the derivative ``cjt_reconstructor16`` in place of
+``cjt_reconstructor``. It is the block of release 1.1 with 16 term lanes (Specification, section Derivative with 16
+lanes). Its ports, port budgets, clocks, resets, modes, registers and privileged writes are those of release 1.1,
+and its ID register reads 0x434A5410 in place of 0x434A540C, so software can tell the two apart. The figures in the
+rest of this guide are those of release 1.1 and do not apply to the derivative, whose own figures come from its
+sign-off run.
+
+``make d16`` builds the derivative's views in ``build/cjt_reconstructor16/views`` with the names below, and
+``make d16-signoff`` signs it off. A SoC library must never hold two different hard macros of one name, so every
+view of the derivative carries its own name. Keep these names when you install the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - View
+     - Name
+   * - GDS and LEF
+     - Cell ``cjt_reconstructor16`` in ``cjt_reconstructor16.gds`` and ``cjt_reconstructor16.lef``
+   * - Timing models of ``func``
+     - Libraries ``cjt_reconstructor16_SS``, ``_TT`` and ``_FF``, each in a ``.lib`` file of its name
+   * - Timing models of ``shift``
+     - Libraries ``cjt_reconstructor16_shift_SS`` and ``_shift_FF``
+   * - Netlist and parasitics
+     - ``cjt_reconstructor16.v``, ``cjt_reconstructor16_SS.spef``, ``_TT.spef`` and ``_FF.spef``
+   * - Constraints of each mode
+     - ``cjt_reconstructor16_func.sdc`` and ``cjt_reconstructor16_shift.sdc``
+   * - Scan chain order
+     - ``cjt_reconstructor16_scan_chains.txt``
+
+The derivative is 194.076 x 139.860 um, with its core of 189.756 x 135.540 um starting at (2.16, 2.16) um. Its pins
+lie on the same edges and layers as those of release 1.1, in the regions of the Specification, section Macros and
+pins of the derivative. The 18 x 18 um keep-out for the monitor is again in the northeast corner, from
+(176.076, 121.860) to (194.076, 139.860) um in R0. It has eight scan chains, seven on ``clk`` and one on
+``apb_pclk``, and its ``shift`` SDC holds ``scan_enable`` at the scan flip-flops' ``SE`` pins, as release 1.1's does
+(see `Scan`_).
 
 Hand-off views
 ==============

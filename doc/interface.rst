@@ -7,6 +7,10 @@ processing. The APB domain on ``apb_pclk`` contains the registers. Each domain h
 and driven at the rising edge of the clock given in its table. This document gives what you can see at the ports and
 registers. The formats and the arithmetic behind the data are given in the Specification.
 
+The 16-lane derivative ``cjt_reconstructor16`` behaves as release 1.1 in everything given here, privileged writes
+included. It has the same ports, register map, streams and resets, and only the reset value of ID differs (see
+`Registers`_). Its throughput is given in the Specification, section Throughput.
+
 
 Ports
 =====
@@ -253,7 +257,8 @@ Offset  Name            Access        Reset value
 0x018   MALFORMED       RO            0x00000000
 ======  ==============  ============  ==============
 
-The reset value of ID is given for ``NUM_LANES`` = 12, the lane count built.
+The reset value of ID is given for ``NUM_LANES`` = 12, the lane count of releases 1.0 and 1.1. On the 16-lane
+derivative ID reads 0x434A5410.
 
 An access completes with ``apb_pready`` = 1 in its access phase, without wait states, except while the APB domain is
 in reset. ``apb_pstrb`` selects the bytes written on the RW registers and on the W1C bits of STATUS. Reserved bits

@@ -7,7 +7,7 @@ coherent joint transmission, concatenated over the TRPs and normalized jointly a
 four TRPs of 32 ports (N1 = N2 = 4, O1 = O2 = 4), up to two layers and up to 19 subbands. The block is hardened flat
 on ASAP7 at 1.0 GHz as one level, with 12 term lanes and eight SRAM macros. Its size was planned before the first
 synthesis, and `Planned size`_ sets that plan against the signed-off design. The SoC carries two instances, one for
-each cell group.
+each cell group. A derivative with 16 lanes, ``cjt_reconstructor16``, is described in `Derivative with 16 lanes`_.
 
 The ports, registers and everything else that can be seen from outside the block are given in the Interface
 description. This document describes how the block produces them.
@@ -1529,3 +1529,293 @@ CONFIG write at once, and the first word of a report is presented just after the
 Interface description (section Configuration). A transfer started by the refused write holds the new word back,
 the report then runs on the old configuration, which has another TRP count, and the bench fails. Every register is
 read back after each refused write.
+
+
+Derivative with 16 lanes
+========================
+
+``cjt_reconstructor16`` is the block of release 1.1 built with 16 term lanes, for a SoC that needs a full report
+within the 16-lane limit of 6,400 cycles (see `Throughput`_). It has the function of release 1.1, privileged writes
+included, and the same ports, clocks, modes, corners, port budgets, pin sides, keep-out, SRAMs and number of scan
+chains. It is hardened as a level of its own beside release 1.x, with its own settings, sign-off configuration,
+limits and views. Only the lane count and what follows from it differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1
+     - ``cjt_reconstructor16``
+   * - Top module, GDS and LEF cell
+     - ``cjt_reconstructor``
+     - ``cjt_reconstructor16``
+   * - ``NUM_LANES``
+     - 12
+     - 16
+   * - ID register
+     - 0x434A540C
+     - 0x434A5410
+   * - Second pass
+     - A port whose polarization holds more than 12 coefficients takes two cycles, and lanes 0 to 3 hold the
+       second-pass coefficients
+     - None. Every port takes one cycle, and no lane holds second-pass coefficients
+   * - Quadrant sums
+     - Three terms each
+     - Four terms each, with one more carry-save level
+   * - Table read to accumulate
+     - 13 cycles, 14 for a two-pass port
+     - 13 cycles for every port, three below the bound
+   * - Cycles per full report
+     - At most 8,200
+     - At most 6,400
+   * - Clock gates
+     - 106
+     - 130, seven in each lane
+   * - Die
+     - 183.114 x 132.030 um
+     - 194.076 x 139.860 um
+   * - Scan chains on ``clk``
+     - Seven, 853 flip-flops at most
+     - Seven, 955 flip-flops at most
+
+The pipeline of `Pipeline`_ is unchanged. With one pass for every port, up to three stages could be added to the
+tree within the 16-cycle bound, which ``a_port_latency`` still checks.
+
+Sources and build
+-----------------
+
+Release 1.0's ``rtl/`` and ``tb/`` stay as they are. ``make d16-src`` copies them to
+``build/cjt_reconstructor16/src`` and applies release 1.1's two patches in ``eco/`` and then the derivative's own
+patches in ``cjt_reconstructor16/``:
+
+- ``top.patch`` renames the top module to ``cjt_reconstructor16`` and sets the default of ``NUM_LANES`` to 16.
+- ``bench.patch`` makes the main testbench, the scan shift simulation and the four-state simulation instantiate
+  ``cjt_reconstructor16``, and adds a run that drops ``precoder_ready`` within the last 16 cycles of a subband's
+  readout.
+
+Only the files whose content changed are replaced in the source folder, so a new checkout does not start synthesis
+again. Any further change to the derivative's RTL is another patch in ``cjt_reconstructor16/`` with its reason, and
+it leaves release 1.0's RTL and build untouched.
+
+The derivative shares the flow's stage scripts. Its settings in ``cjt_reconstructor16/settings.tcl`` name the
+design and fix the outline, and the flow's settings read them last through ``LEVEL_SETTINGS``, so release 1.0 keeps
+its own values. Scripts and checks that name the top take it from these settings. The make targets are given in
+``cjt_reconstructor16/level.mk`` and run on 6 threads, at which the derivative's runs repeat exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - Work
+   * - ``d16-src``
+     - Patched sources in ``build/cjt_reconstructor16/src``
+   * - ``d16-synth``, ``d16-place``
+     - Synthesis and placement in ``build/cjt_reconstructor16/flow``
+   * - ``d16-check-floorplan``
+     - The floorplan check on the placed database
+   * - ``d16-early``
+     - ``signoff run --early`` on the placed database
+   * - ``d16-function``
+     - Signoff's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on the derivative's sources
+   * - ``d16``
+     - Layout, GDS and views in ``build/cjt_reconstructor16/views``
+   * - ``d16-signoff``
+     - ``signoff`` with ``signoff/cjt_reconstructor16.toml``, then the project's checks
+   * - ``d16-checks``
+     - The project's checks alone
+
+``make signoff`` runs ``make d16-signoff`` beside release 1.0 and release 1.1's ECO. The derivative's configuration
+includes its locked limits in ``signoff/cjt_reconstructor16.limits.toml``. These hold the clocks, modes, port
+budgets, IR drop and layers of release 1.x, exactly 16 lanes, at most 6,400 cycles for a full report in the
+sustained run and at most 102,000 cells. The limits have no die-area goal yet.
+
+Size of the derivative
+----------------------
+
+The table counts the first synthesis of the derivative's sources at commit b019cb3 unit by unit with
+``scripts/unit_cells.tcl``, as `Planned size`_ does for release 1.0. The estimate takes the lanes at 2,290 cells
+each and every other unit at its count in the 12-lane freeze netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - Estimate
+     - Cells
+     - Flip-flops
+   * - Report queue
+     - 765
+     - 765
+     - 132
+   * - Unpacker
+     - 4,505
+     - 4,510
+     - 525
+   * - Basis builder
+     - 2,239
+     - 2,278
+     - 258
+   * - Phase broadcast
+     - 938
+     - 927
+     - 278
+   * - Term lanes (16)
+     - 36,640
+     - 37,400
+     - 3,744
+   * - Reduction tree
+     - 3,390
+     - 3,670
+     - 276
+   * - Power accumulator
+     - 3,930
+     - 3,902
+     - 251
+   * - Port position carried beside the lanes
+     - 357
+     - 318
+     - 154
+   * - Normalizer
+     - 9,705
+     - 9,651
+     - 941
+   * - Sequencer
+     - 379
+     - 374
+     - 62
+   * - APB registers
+     - 1,069
+     - 1,086
+     - 182
+   * - Reset synchronizers and top level
+     - 16
+     - 16
+     - 4
+   * - All units
+     - 63,933
+     - 64,897
+     - 6,807
+   * - Synthesized netlist, after flattening
+     - about 64,000
+     - 64,725
+     - 6,807
+
+Flattening removes 172 cells that drive nothing, 157 of them tie cells. The lanes have 2,337.5 cells on average
+against the 2,290 estimated, with 234 flip-flops and seven clock gates each. The reduction tree, which now sums
+four terms in each quadrant, has 280 cells more than in release 1.x. Every other unit is within 54 cells of its
+release 1.x count. The placed count was estimated at about 70,000 cells, well below the limit of 102,000.
+
+Outline of the derivative
+-------------------------
+
+The outline follows the rule of `Outline`_ for 45% utilization and a core of 1.4 to 1. The areas are those of the
+derivative's first synthesis after scan replacement, as its floorplan stage reports them. The standard-cell area
+was estimated at about 9,150 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells after scan replacement
+     - 9,094.5 um\ :sup:`2`
+   * - Six ``fakeregfile_128x64`` (8.36 x 33.6 um) and two ``fakeram7_256x32`` (8.36 x 42.0 um)
+     - 2,387.6 um\ :sup:`2`
+   * - Keep-out inside the core, (18 - 2.16)\ :sup:`2`
+     - 250.9 um\ :sup:`2`
+   * - Core, 11,482.1 / 0.45 + 250.9
+     - 25,766.7 um\ :sup:`2`
+   * - Core height, sqrt(25,766.7 / 1.4) = 135.66 um rounded to 502 rows of 0.27 um
+     - 135.540 um
+   * - Core width, 1.4 x 135.54 um, which is exactly 3,514 sites of 0.054 um
+     - 189.756 um
+   * - Die, with a margin of 2.16 um on each side
+     - 194.076 x 139.860 um (27,143.5 um\ :sup:`2`)
+   * - Utilization, 11,482.1 / (189.756 x 135.54 - 250.9)
+     - 45.08%
+
+The derivative's settings hold 3,514 sites by 502 rows (``core_sites`` and ``core_rows``), and the outline is not
+changed after this. The keep-out is 18 x 18 um in the northeast corner of the die, from (176.076, 121.860) to
+(194.076, 139.860) um.
+
+Macros and pins of the derivative
+---------------------------------
+
+The macro and pin scripts of release 1.x place the derivative by the same rules (`Placement`_ and `Pins`_) and
+take the positions from its outline. Macro positions are lower-left corners in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Macros
+     - Place
+   * - Report queues
+     - (2.160, 103.680) and (2.160, 2.160) um, MY
+   * - Basis tables
+     - y = 103.680 um, at x = 66.312, 88.722, 97.092 and 119.502 um, MY, R0, MY, R0
+   * - Subband buffers
+     - (156.924, 2.160) and (156.924, 45.360) um, R0
+
+The north macro row is the highest 2.16 um step that keeps a register file inside the core
+(137.70 - 33.6 = 104.10 um, rounded down to 103.68 um). The four basis tables are centered on the core width, with
+channels of 14.05 um and tables 1 and 2 0.010 um apart as in release 1.x, and end at x = 127.862 um, 48.2 um west
+of the keep-out. The subband buffer column stands 35 um from the east edge of the core, rounded to the site grid,
+and reaches y = 87.36 um, 34.5 um below the keep-out. The strip east of it is 191.916 - 165.284 = 26.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Region
+   * - West
+     - Report input
+     - 68
+     - y = 37.76 to 101.68 um, 2 um clear of the report queues, 0.94 um a pin
+   * - East
+     - Precoder output
+     - 67
+     - y = 0 to 119.86 um, 2 um below the keep-out, 1.79 um a pin
+   * - South
+     - APB, scan, ``clk`` and ``rst_n``
+     - 111
+     - The whole edge, 194.08 um, 1.75 um a pin
+
+Scan chains of the derivative
+-----------------------------
+
+The derivative has 6,684 flip-flops on ``clk`` and 123 on ``apb_pclk``. The flow cuts the ``clk`` flip-flops into
+seven chains as in `Modes`_, so the new flip-flops all go to chains 0 to 6 and chain 7 is unchanged. The lengths are
+those of the first order, stitched at global placement.
+
+=========  ==============  ==================  ===================  ==============
+Chain      Clock           Scan in             Scan out             Flip-flops
+=========  ==============  ==================  ===================  ==============
+0 to 5     ``clk``         ``scan_in[5:0]``    ``scan_out[5:0]``    955 each
+6          ``clk``         ``scan_in[6]``      ``scan_out[6]``      954
+7          ``apb_pclk``    ``scan_in[7]``      ``scan_out[7]``      123
+=========  ==============  ==================  ===================  ==============
+
+The derivative's ``shift`` SDC (``constraints/cjt_reconstructor16_shift.sdc``) holds ``scan_enable`` at 1 on the
+``SE`` pins of the scan flip-flops, as release 1.1's hand-off SDC does, so every flip-flop is clocked in ``shift``.
+Its flow reads this SDC as well, and the ECO stage therefore repairs ``shift`` hold on every flip-flop before
+sign-off times it. Release 1.0's flow keeps its own ``shift`` SDC, which holds ``scan_enable`` at the port, so
+that release 1.0 rebuilds exactly. Both levels read the ``shift`` port budgets from
+``constraints/cjt_reconstructor_shift_ports.sdc``, and the derivative's ``func`` SDC reads release 1.x's.
+
+Verification of the derivative
+------------------------------
+
+The derivative's testbench is the patched copy in ``build/cjt_reconstructor16/src/tb``. It reads the lane count from
+ID and holds the sustained run to 6,400 cycles for 16 lanes. With 16 lanes the hand-over of a subband buffer sets the
+pace of every subband, because a buffer is issued into only after its readout has ended (see `Throughput`_). The
+testbench therefore adds a run that drops ``precoder_ready`` within the last 16 cycles of a readout, shows in its log
+that it did, and compares every beat with the model. The scan shift and four-state simulations run on the
+derivative's own netlist and RTL.

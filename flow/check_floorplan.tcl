@@ -29,9 +29,24 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}]
 }
 
+# Level
+# The settings must name the top that make gives in DESIGN, so that no other level's files are checked.
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne $design_name} {
+  puts "CHECK FAIL: DESIGN is $::env(DESIGN) but the flow settings name $design_name"
+  exit 1
+}
+source scripts/fixed_outlines.tcl
+set outline [fixed_outline $design_name]
+if {[dict size $outline] == 0} {
+  puts "CHECK FAIL: no fixed outline recorded for $design_name"
+  incr failures
+}
+
 # Flow settings
-check {$core_sites == 3311 && $core_rows == 473 && $core_margin == 2.16} \
-  "fixed outline setting: $core_sites sites by $core_rows rows inside a $core_margin um margin"
+if {[dict size $outline]} {
+  check {$core_sites == [dict get $outline sites] && $core_rows == [dict get $outline rows] && $core_margin == 2.16} \
+    "fixed outline setting: $core_sites sites by $core_rows rows inside a $core_margin um margin"
+}
 check {$keepout_size == 18.0} "keep-out setting $keepout_size um"
 check {$min_routing_layer eq "M2" && $max_routing_layer eq "M7"} "signal routing layers $min_routing_layer to $max_routing_layer"
 check {$blocked_layers eq {M1 M2 M3 M4 M5 M6 M7}} "keep-out blocks $blocked_layers"
@@ -158,9 +173,19 @@ set dbu [$floorplan_block getDbUnitsPerMicron]
 lassign [measure_core $floorplan_block] width height utilization
 set die [$floorplan_block getDieArea]
 set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
-check {abs([microns [$die dx]] - 183.114) < 1e-6 && abs([microns [$die dy]] - 132.030) < 1e-6} \
-  [format "die %.3f x %.3f um (183.114 x 132.030 fixed at freeze)" [microns [$die dx]] [microns [$die dy]]]
-check {$die_area <= 24177} [format "die area %.1f um2 (24,177 at most)" $die_area]
+if {[dict size $outline]} {
+  set die_width [dict get $outline die_width]
+  set die_height [dict get $outline die_height]
+  set die_area_max [dict get $outline die_area_max]
+  check {abs([microns [$die dx]] - $die_width) < 1e-6 && abs([microns [$die dy]] - $die_height) < 1e-6} \
+    [format "die %.3f x %.3f um (%.3f x %.3f fixed at freeze)" [microns [$die dx]] [microns [$die dy]] $die_width \
+    $die_height]
+  if {$die_area_max eq "none"} {
+    puts [format "check: die area %.1f um2, no goal for %s" $die_area $design_name]
+  } else {
+    check {$die_area <= $die_area_max} [format "die area %.1f um2 (%s at most)" $die_area [grouped $die_area_max]]
+  }
+}
 check {$utilization <= 0.50} [format "utilization at floorplan %.2f%% over the fixed core (45%% at freeze, 50%% at most)" \
   [expr {100 * $utilization}]]
 check {abs($width / $height - 1.4) <= 0.01} [format "core %.3f x %.3f um, aspect %.3f (1.4 target)" $width $height [expr {$width / $height}]]

@@ -5,6 +5,7 @@ set platform_dir $flow_home/platforms/asap7
 set layout_db [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build/flow/6_final.odb"}]
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "cjt_reconstructor"}]
 set failures 0
 suppress_message STA 1212
 
@@ -50,11 +51,15 @@ proc read_corner {corner} {
 }
 
 proc read_layout {} {
-  global layout_db
+  global layout_db design
   if {![file isfile $layout_db]} {
     error "$layout_db is missing"
   }
   read_db $layout_db
+  set block [ord::get_db_block]
+  if {$block ne "NULL" && [$block getName] ne $design} {
+    error "$layout_db holds [$block getName], expected $design"
+  }
 }
 
 # Extract the routed wires, or estimate them on a database that is not routed yet
@@ -92,9 +97,9 @@ proc read_parasitics {} {
 }
 
 proc read_mode {mode} {
-  global sdc_dir
+  global sdc_dir design
   set ::clock_tree_built 1
-  set sdc $sdc_dir/cjt_reconstructor_$mode.sdc
+  set sdc $sdc_dir/${design}_$mode.sdc
   if {![file isfile $sdc]} {
     error "$sdc is missing"
   }

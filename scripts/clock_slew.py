@@ -2,7 +2,6 @@
 # Clock-path slew at every corner and mode
 
 import argparse
-import glob
 import os
 import re
 import shutil
@@ -30,8 +29,23 @@ def commands(path):
     return [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
 
 
+# Gather a mode file and the constraint files that it sources from its own folder
+def level_files(path, found):
+    if path in found:
+        return
+    found.append(path)
+    if not os.path.isfile(path):
+        return
+    folder = os.path.dirname(path)
+    for line in commands(path):
+        match = re.match(r"source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]", line)
+        if match:
+            level_files(os.path.join(folder, match.group(1)), found)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Slew on the clock tree where the SDC limits it")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--layout", default="build/flow/6_final.odb")
     parser.add_argument("--work", default="build/checks/clock_slew")
@@ -41,19 +55,26 @@ def main():
     started = time.time()
     failures = []
 
-    # Look for a clock-path transition limit in the SDC
-    mode_files = [os.path.join(options.constraints, f"cjt_reconstructor_{mode}.sdc") for mode in MODES]
+    # Look for a clock-path transition limit in the level's SDC
+    # Only the level's mode files and what they source count, since the folder also holds other levels' files.
+    mode_files = [os.path.join(options.constraints, f"{options.design}_{mode}.sdc") for mode in MODES]
     missing = [path for path in mode_files if not os.path.isfile(path)]
     if missing:
         print(f"clock_slew: FAIL {', '.join(missing)} missing")
         finish(["missing SDC"])
+    files = []
+    for path in mode_files:
+        level_files(path, files)
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        print(f"clock_slew: FAIL {', '.join(missing)} sourced but missing")
+        finish(["missing SDC"])
     limits = []
-    for path in sorted(glob.glob(os.path.join(options.constraints, "*.sdc"))):
+    for path in files:
         for line in commands(path):
             if re.match(r"set_max_transition\b", line) and "-clock_path" in line.split():
                 limits.append(f"{path}: {line}")
-    print(f"clock_slew: reading {len(glob.glob(os.path.join(options.constraints, '*.sdc')))} SDC files in "
-          f"{options.constraints}")
+    print(f"clock_slew: reading {len(files)} SDC files of {options.design} in {options.constraints}")
     if not limits:
         print("clock_slew: no SDC sets set_max_transition -clock_path, so no clock-path slew limit applies")
         print("CLOCK SLEW N/A (no set_max_transition -clock_path in the SDC)")
@@ -67,7 +88,7 @@ def main():
         finish(["no openroad"])
     os.makedirs(options.work, exist_ok=True)
     environment = dict(os.environ, LAYOUT_DB=options.layout, SDC_DIR=options.constraints,
-                       PARASITICS=options.parasitics)
+                       PARASITICS=options.parasitics, DESIGN=options.design)
     environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
     for mode in MODES:
         for corner in CORNERS:

@@ -274,7 +274,7 @@ def write_port_parasitics(source, path):
 def main():
     parser = argparse.ArgumentParser(description="Write a parent netlist of two block instances and its constraints")
     parser.add_argument("--views", default="build/views")
-    parser.add_argument("--design", default="cjt_reconstructor")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--corners", default="FF")
     options = parser.parse_args()

@@ -21,6 +21,11 @@ proc say {message} {
   puts "flat_parent: $message"
 }
 
+# Check that make and the level's settings name the same top
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) ne $design_name} {
+  fail "DESIGN is $::env(DESIGN) but the flow settings name $design_name"
+}
+
 # Check every input before the long reads
 set block_netlist $views_dir/$design_name.v
 set block_spef $views_dir/${design_name}_$corner.spef

@@ -32,6 +32,7 @@ def finish():
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the RTL from power-up")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL sources")
     parser.add_argument("--tb", default="tb", help="folder of the benches")
     parser.add_argument("--work", default="build/checks/four_state")
@@ -75,6 +76,14 @@ def main():
             print(f"four-state: {line}")
         fail("Icarus rejected the RTL")
         finish()
+
+    # Check that the bench simulates the level's top
+    with open(image) as handle:
+        tops = set(re.findall(r'^\S+ \.scope module, "dut" "(\w+)"', handle.read(), flags=re.M))
+    if tops != {options.design}:
+        fail(f"the bench's dut is {', '.join(sorted(tops)) or 'missing'}, expected {options.design}")
+        finish()
+    print(f"four-state: the bench's dut is {options.design}")
 
     # Run each release order
     for order in ORDERS:

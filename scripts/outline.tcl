@@ -2,11 +2,13 @@
 
 set check_name outline
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] fixed_outlines.tcl]
 
 set target_aspect 1.4
 set aspect_tolerance 0.01
 set keepout_size 18.0
 set row_height 0.27
+set site_width 0.054
 
 # Stop on any error with a failure
 if {[catch {
@@ -30,6 +32,29 @@ if {[catch {
   set core_height [microns [$core dy]]
   puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" [microns [$die dx]] [microns [$die dy]] \
     $core_width $core_height [microns [$core xMin]] [microns [$core yMin]]]
+
+  # Check the level's fixed outline
+  set outline [fixed_outline $design]
+  if {[dict size $outline] == 0} {
+    check 0 "fixed outline recorded for $design"
+  } else {
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    check [expr {abs($die_width - [dict get $outline die_width]) < 1e-6 \
+      && abs($die_height - [dict get $outline die_height]) < 1e-6}] \
+      [format "die %.3f x %.3f um (%.3f x %.3f fixed for %s)" $die_width $die_height [dict get $outline die_width] \
+      [dict get $outline die_height] $design]
+    set sites [expr {$core_width / $site_width}]
+    set rows [expr {$core_height / $row_height}]
+    check [expr {abs($sites - [dict get $outline sites]) < 1e-6 && abs($rows - [dict get $outline rows]) < 1e-6}] \
+      [format "core %.3f sites by %.3f rows (%d by %d fixed)" $sites $rows [dict get $outline sites] \
+      [dict get $outline rows]]
+    set die_area_max [dict get $outline die_area_max]
+    if {$die_area_max ne "none"} {
+      check [expr {$die_width * $die_height <= $die_area_max}] \
+        [format "die area %.1f um2 (%s at most)" [expr {$die_width * $die_height}] [grouped $die_area_max]]
+    }
+  }
 
   # Check the aspect ratio
   set aspect [expr {$core_width / $core_height}]

@@ -24,9 +24,9 @@ KIT_MODEL_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "empty.v",
 ]
-MACRO_MODELS = ["tb/models/fakeregfile_128x64.sv", "tb/models/fakeram7_256x32.sv"]
-FLOP_MODELS = ["tb/models/SDFHx1_ASAP7_75t_L.sv"]
-BENCH = "tb/cjt_scan_shift_tb.sv"
+MACRO_MODELS = ["models/fakeregfile_128x64.sv", "models/fakeram7_256x32.sv"]
+FLOP_MODELS = ["models/SDFHx1_ASAP7_75t_L.sv"]
+BENCH = "cjt_scan_shift_tb.sv"
 
 failures = []
 
@@ -42,6 +42,12 @@ def finish():
         sys.exit(1)
     print("SCAN SHIFT PASS")
     sys.exit(0)
+
+
+# Models of the macros and the scan flip-flop from a bench folder
+def model_files(bench_dir):
+    return ([os.path.join(bench_dir, name) for name in MACRO_MODELS],
+            [os.path.join(bench_dir, name) for name in FLOP_MODELS])
 
 
 def is_scan_flop(master):
@@ -257,6 +263,8 @@ def run_logged(command, log_path, show=None):
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation of a gate-level netlist")
     parser.add_argument("--netlist", default="build/flow/6_final.v")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
+    parser.add_argument("--tb", default="tb", help="folder of the bench and its models")
     parser.add_argument("--work", default="build/scan_sim")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -264,9 +272,15 @@ def main():
     started = time.time()
 
     # Check the inputs and the simulator
-    for path in [options.netlist, BENCH] + MACRO_MODELS + FLOP_MODELS:
+    bench = os.path.join(options.tb, BENCH)
+    macro_models, flop_models = model_files(options.tb)
+    for path in [options.netlist, bench] + macro_models + flop_models:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+    if os.path.isfile(bench):
+        with open(bench) as handle:
+            if not re.search(rf"^\s*{re.escape(options.design)}\s+dut\b", handle.read(), flags=re.M):
+                fail(f"{bench} does not instantiate {options.design} as dut")
     verilator = shutil.which("verilator")
     if verilator is None:
         fail("verilator is not installed")
@@ -281,8 +295,9 @@ def main():
     except netlist_reader.NetlistError as error:
         fail(str(error))
         finish()
-    if design.module != "cjt_reconstructor":
-        fail(f"top module is {design.module}, expected cjt_reconstructor")
+    if design.module != options.design:
+        fail(f"top module is {design.module}, expected {options.design}")
+        finish()
     masters = {}
     for master, _ in design.instances.values():
         masters[master] = masters.get(master, 0) + 1
@@ -293,7 +308,7 @@ def main():
     flavours = {netlist_reader.Netlist.split_master(master)[1] for master in masters} - {None}
     cell_models = os.path.join(options.work, "cells.v")
     project = set()
-    for path in MACRO_MODELS + FLOP_MODELS:
+    for path in macro_models + flop_models:
         project |= read_modules(path)
     usable, racing = write_cell_models(kit_dir, flavours, project, cell_models)
     uncovered = sorted(master for master in masters if master not in usable | project)
@@ -325,7 +340,7 @@ def main():
     command = [verilator, "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "--x-initial", "unique", "--build-jobs", str(options.threads),
                "--top-module", "cjt_scan_shift_tb", "--Mdir", build_dir, "-o", "scan_tb", f"-I{options.work}",
-               cell_models, *MACRO_MODELS, *FLOP_MODELS, options.netlist, BENCH]
+               cell_models, *macro_models, *flop_models, options.netlist, bench]
     build_log = os.path.join(options.work, "build.log")
     if run_logged(command, build_log, show=lambda line: line.startswith("%Error")) != 0:
         fail(f"Verilator build failed, see {build_log}")

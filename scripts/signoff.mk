@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+DESIGN ?= cjt_reconstructor
 FLOW_DIR ?= build/flow
 RTL_DIR ?= rtl
 TB_DIR ?= tb
@@ -13,7 +14,7 @@ CHECK_THREADS ?= 4
 THROUGHPUT_ARGS ?=
 CHECK_DIR ?= build/checks
 CHECK_LOGS := $(CHECK_DIR)/logs
-CHECK_OPENROAD := env FLOW_HOME=$(FLOW_HOME) LAYOUT_DB=$(FINAL_DB) openroad -no_init -no_splash -exit \
+CHECK_OPENROAD := env FLOW_HOME=$(FLOW_HOME) DESIGN=$(DESIGN) LAYOUT_DB=$(FINAL_DB) openroad -no_init -no_splash -exit \
   -threads $(CHECK_THREADS)
 
 PROJECT_CHECKS := scan-shift four-state slvt-share outline clock-tree clock-slew throughput check-abstract flat-parent
@@ -32,16 +33,17 @@ project-checks:
 
 scan-shift:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --work $(CHECK_DIR)/scan_sim --threads $(CHECK_THREADS) \
-	  --flow-home $(FLOW_HOME) | tee $(CHECK_LOGS)/scan_shift.log
+	python3 scripts/scan_shift.py --design $(DESIGN) --netlist $(FINAL_NETLIST) --tb $(TB_DIR) \
+	  --work $(CHECK_DIR)/scan_sim --threads $(CHECK_THREADS) --flow-home $(FLOW_HOME) | tee $(CHECK_LOGS)/scan_shift.log
 
 four-state:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/four_state.py --rtl $(RTL_DIR) --tb $(TB_DIR) --work $(CHECK_DIR)/four_state | tee $(CHECK_LOGS)/four_state.log
+	python3 scripts/four_state.py --design $(DESIGN) --rtl $(RTL_DIR) --tb $(TB_DIR) --work $(CHECK_DIR)/four_state \
+	  | tee $(CHECK_LOGS)/four_state.log
 
 slvt-share:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/slvt_share.py --netlist $(FINAL_NETLIST) | tee $(CHECK_LOGS)/slvt_share.log
+	python3 scripts/slvt_share.py --design $(DESIGN) --netlist $(FINAL_NETLIST) | tee $(CHECK_LOGS)/slvt_share.log
 
 outline:
 	@mkdir -p $(CHECK_LOGS)
@@ -54,12 +56,12 @@ clock-tree:
 
 clock-slew:
 	@mkdir -p $(CHECK_LOGS)
-	env FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_slew.py --layout $(FINAL_DB) --work $(CHECK_DIR)/clock_slew \
-	  --threads $(CHECK_THREADS) | tee $(CHECK_LOGS)/clock_slew.log
+	env FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_slew.py --design $(DESIGN) --layout $(FINAL_DB) \
+	  --work $(CHECK_DIR)/clock_slew --threads $(CHECK_THREADS) | tee $(CHECK_LOGS)/clock_slew.log
 
 throughput:
 	@mkdir -p $(CHECK_LOGS)
-	python3 scripts/throughput.py $(THROUGHPUT_ARGS) | tee $(CHECK_LOGS)/throughput.log
+	python3 scripts/throughput.py --design $(DESIGN) --rtl $(RTL_DIR) $(THROUGHPUT_ARGS) | tee $(CHECK_LOGS)/throughput.log
 
 # Flat timing of two instances in a minimal parent, from the hand-off views of any release
 VIEWS_DIR ?= build/views
@@ -71,12 +73,12 @@ FLAT_HOLD_MARGIN ?= 0
 
 flat-parent:
 	@mkdir -p $(FLAT_DIR)/logs
-	python3 scripts/flat_parent.py --views $(VIEWS_DIR) --out $(FLAT_DIR) --corners $(FLAT_CORNER) \
-	  | tee $(FLAT_DIR)/logs/flat_parent_views.log
+	python3 scripts/flat_parent.py --design $(DESIGN) --views $(VIEWS_DIR) --out $(FLAT_DIR) \
+	  --corners $(FLAT_CORNER) | tee $(FLAT_DIR)/logs/flat_parent_views.log
 	@status=0; \
 	for mode in func shift; do \
-	  env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(FLAT_DIR) MODE=$$mode \
-	    CORNER=$(FLAT_CORNER) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	  env FLOW_HOME=$(FLOW_HOME) DESIGN=$(DESIGN) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) WORK_DIR=$(FLAT_DIR) \
+	    MODE=$$mode CORNER=$(FLAT_CORNER) HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
 	    sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_parent.tcl \
 	    | tee $(FLAT_DIR)/logs/flat_parent_$$mode.log || status=1; \
 	done; \

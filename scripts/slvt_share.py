@@ -16,6 +16,7 @@ PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard cells of a netlist")
     parser.add_argument("--netlist", default="build/flow/6_final.v")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
     parser.add_argument("--macros", default="fakeregfile_128x64,fakeram7_256x32")
     options = parser.parse_args()
     macros = set(options.macros.split(","))
@@ -26,6 +27,10 @@ def main():
         design = netlist_reader.Netlist(options.netlist)
     except netlist_reader.NetlistError as error:
         print(f"slvt: FAIL {error}")
+        print("SLVT SHARE FAIL")
+        sys.exit(1)
+    if design.module != options.design:
+        print(f"slvt: FAIL top module is {design.module}, expected {options.design}")
         print("SLVT SHARE FAIL")
         sys.exit(1)
 

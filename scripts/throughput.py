@@ -13,6 +13,7 @@ import time
 
 BOUND_16_LANES = 6400
 BOUND_BELOW_16_LANES = 8200
+MODELS = ["fakeregfile_128x64.sv", "fakeram7_256x32.sv", "ICGx1_ASAP7_75t_L.sv"]
 
 
 def finish(failures):
@@ -23,17 +24,45 @@ def finish(failures):
     sys.exit(0)
 
 
+# Find the design file of the level
+def read_design_file(top):
+    for path in ["design.json"] + sorted(glob.glob("*/design.json")):
+        with open(path) as handle:
+            design = json.load(handle)
+        if design.get("top") == top:
+            print(f"throughput: design file {path}")
+            return design
+    return None
+
+
+# Read the lane count of the level's top
+def rtl_lanes(rtl_dir, top):
+    path = os.path.join(rtl_dir, f"{top}.sv")
+    if not os.path.isfile(path):
+        print(f"throughput: FAIL {path} is missing")
+        return None
+    with open(path) as handle:
+        match = re.search(r"parameter\s+int\s+NUM_LANES\s*=\s*(\d+)", handle.read())
+    if match is None:
+        print(f"throughput: FAIL {path} sets no NUM_LANES")
+        return None
+    print(f"throughput: {top} has {match.group(1)} lanes in {path}")
+    return int(match.group(1))
+
+
 # Build the bench with Verilator and run the workload alone
-def run_workload(work, threads):
-    with open("design.json") as handle:
-        design = json.load(handle)
+def run_workload(work, threads, top):
+    design = read_design_file(top)
+    if design is None:
+        print(f"throughput: FAIL no design file has top {top}")
+        return None
     bench = design["bench"]
+    models = os.path.join(os.path.dirname(bench["files"][0]), "models")
     period_ns = design["clocks"][0]["period_ns"]
     build_dir = os.path.join(work, "obj")
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-UNOPTFLAT", "--build-jobs", str(threads), "--top-module", bench["top"], "--Mdir", build_dir,
-               "-o", "bench", *design["files"], "tb/models/fakeregfile_128x64.sv", "tb/models/fakeram7_256x32.sv",
-               "tb/models/ICGx1_ASAP7_75t_L.sv", *bench["files"]]
+               "-o", "bench", *design["files"], *[os.path.join(models, name) for name in MODELS], *bench["files"]]
     print(f"throughput: building {bench['top']} with Verilator")
     with open(os.path.join(work, "build.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
@@ -49,13 +78,18 @@ def run_workload(work, threads):
 
 def main():
     parser = argparse.ArgumentParser(description="Cycles per report in the sustained workload run")
-    parser.add_argument("--log", help="a workload run's log; default: the newest under build/signoff/*/bench/")
+    parser.add_argument("--design", default=os.environ.get("DESIGN", "cjt_reconstructor"))
+    parser.add_argument("--rtl", default="rtl", help="folder of the level's RTL")
+    parser.add_argument("--log", help="a workload run's log; default: the newest under build/signoff/DESIGN/bench/")
     parser.add_argument("--run", action="store_true", help="build and run the workload here instead")
     parser.add_argument("--work", default="build/checks/throughput")
     parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
     started = time.time()
     failures = []
+    expected_lanes = rtl_lanes(options.rtl, options.design)
+    if expected_lanes is None:
+        finish(["lanes"])
 
     # Find the workload log
     if options.run:
@@ -63,15 +97,16 @@ def main():
             print("throughput: FAIL verilator is not installed")
             finish(["no verilator"])
         os.makedirs(options.work, exist_ok=True)
-        log_path = run_workload(options.work, options.threads)
+        log_path = run_workload(options.work, options.threads, options.design)
         if log_path is None:
             finish(["bench build"])
     elif options.log:
         log_path = options.log
     else:
-        found = glob.glob("build/signoff/*/bench/*workload*.log")
+        found = glob.glob(f"build/signoff/{options.design}/bench/*workload*.log")
         if not found:
-            print("throughput: FAIL no workload log under build/signoff/*/bench/ (run signoff, or use --run)")
+            print(f"throughput: FAIL no workload log under build/signoff/{options.design}/bench/ "
+                  "(run signoff, or use --run)")
             finish(["no log"])
         log_path = max(found, key=os.path.getmtime)
     print(f"throughput: reading {log_path}")
@@ -120,6 +155,10 @@ def main():
     if not 12 <= lanes <= 16:
         failures.append("lanes")
         print(f"throughput: FAIL {lanes} lanes, outside 12 to 16")
+        finish(failures)
+    if lanes != expected_lanes:
+        failures.append("lanes")
+        print(f"throughput: FAIL the run reports {lanes} lanes, but {options.design} has {expected_lanes}")
         finish(failures)
     bound = BOUND_16_LANES if lanes == 16 else BOUND_BELOW_16_LANES
     print(f"throughput: {lanes} lanes, {cycles} cycles per report, bound {bound}, margin {bound - cycles}")
