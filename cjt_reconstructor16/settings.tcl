@@ -7,3 +7,8 @@ set design_name cjt_reconstructor16
 # of 194.076 x 139.860 um. The specification's section on the derivative derives it at 45% utilization and 1.4 to 1.
 set core_sites 3514
 set core_rows 502
+
+# Placement
+# The shift SDC holds scan_enable at the scan flip-flops and leaves the port free, so the port switches in shift
+# and takes a port buffer like every other switching input.
+set buffered_case_ports {scan_enable}

@@ -438,9 +438,19 @@ check {[lsort -unique $pin_layers] eq [lsort [list $pin_layer_horizontal $pin_la
 
 # Scan chains
 set registers [scan_registers]
+set enable_nets [list scan_enable]
+foreach iterm [[$block findNet scan_enable] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      lappend enable_nets [[$output getNet] getName]
+    }
+  }
+}
 set loose {}
 foreach inst $registers {
-  if {[[[$inst findITerm SE] getNet] getName] ne "scan_enable"} {
+  if {[[[$inst findITerm SE] getNet] getName] ni $enable_nets} {
     lappend loose [$inst getName]
   }
 }

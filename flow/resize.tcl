@@ -8,7 +8,15 @@ set_parasitics_estimate
 estimate_parasitics -placement
 
 # Buffer the ports
+# buffer_ports passes over an input under case analysis, so the func SDC's hold at 0 is lifted for the ports that
+# the level names here.
+foreach port $buffered_case_ports {
+  unset_case_analysis [get_ports $port]
+}
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+foreach port $buffered_case_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 
 # Repair slew, capacitance, fanout and long wires
 repair_design -slew_margin 10 -cap_margin 10

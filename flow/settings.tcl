@@ -60,6 +60,8 @@ set mesh_pitch 10.8
 
 # Placement
 set place_density 0.60
+# Inputs that the func SDC holds by case analysis but that switch in another mode, and so take a port buffer
+set buffered_case_ports {}
 set tap_distance 25
 
 # Routing
