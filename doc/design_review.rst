@@ -224,8 +224,8 @@ derivative's first synthesis and floorplan, before any of its sign-off runs.
      - None in the design. A buffer is already issued into only after its readout has ended (Specification, section
        Throughput, and row 12), and only the architecture's text was corrected. With 16 lanes the hand-over sets the
        pace of every subband, so it is tested at that lane count
-     - The derivative's backpressure run, which drops ``precoder_ready`` within the last 16 cycles of a readout, shows
-       that it did and matches the model
+     - The derivative's ``+test=long_stall``, which drops ``precoder_ready`` within the last 16 read cycles of a
+       readout, shows that it did and matches the model
      - not yet run
    * - D2
      - The four-state and scan shift simulations instantiate ``cjt_reconstructor``. On the derivative they fail, or

@@ -1816,6 +1816,9 @@ Verification of the derivative
 The derivative's testbench is the patched copy in ``build/cjt_reconstructor16/src/tb``. It reads the lane count from
 ID and holds the sustained run to 6,400 cycles for 16 lanes. With 16 lanes the hand-over of a subband buffer sets the
 pace of every subband, because a buffer is issued into only after its readout has ended (see `Throughput`_). The
-testbench therefore adds a run that drops ``precoder_ready`` within the last 16 cycles of a readout, shows in its log
-that it did, and compares every beat with the model. The scan shift and four-state simulations run on the
-derivative's own netlist and RTL.
+run ``+test=long_stall`` therefore also drops ``precoder_ready`` once in each subband, for 4 to 24 cycles, within the
+last 16 read cycles of the readout. A read leaves the normalizer as a beat 7 cycles later, so that window is 7 to 22
+cycles before the subband's last beat. The bench counts each subband's beats from the report's configuration, logs
+every drop with its distance from the last beat, and fails when no drop fell into the window. Every beat is compared
+with the model as in the other runs. The scan shift and four-state simulations run on the derivative's own netlist
+and RTL.

@@ -1,0 +1,113 @@
+Derivative: first full pass
+===========================
+
+The first full pass took ``cjt_reconstructor16`` from its placed database through the clock tree, routing, the ECO
+stage, GDS and every hand-off view (``make d16``), then ran its whole sign-off configuration and the project's
+checks (``make d16-signoff``). The flow ran on 6 threads with the scripts and settings of commit 2cb8356.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Placed cells
+     - Notes
+   * - detailed placement
+     - +95.7
+     - \-
+     - 67,413
+     - ideal clocks
+   * - clock tree, repaired
+     - +33.8
+     - +10.0
+     - 70,674
+     - 116 clock gates on ``clk``, 30 balance buffers, 146 gates upsized
+   * - global route, two hold repairs
+     - +5.1
+     - +8.3
+     - 70,717
+     - no overflow; the first hold repair took setup from +47.4 to +8.8 ps
+   * - detailed route
+     - \-
+     - \-
+     - 70,717
+     - 0 violations, 0 antenna violations, 20 minutes
+   * - ECO stage, extracted
+     - +27.96
+     - +2.39
+     - 70,717
+     - nothing to repair in ``func`` or ``shift``
+
+The ECO stage timed ``shift`` with the derivative's own SDC, which holds ``scan_enable`` at the scan flip-flops, so
+every flip-flop behind a clock gate was clocked::
+
+   flow: eco before, func SS setup WNS 27.96 ps TNS 0.00 ps (0 failing), hold WNS 28.76 ps TNS 0.00 ps (0 failing), 0 slew, capacitance or fanout violations
+   flow: eco before, func FF setup WNS 185.09 ps TNS 0.00 ps (0 failing), hold WNS 2.39 ps TNS 0.00 ps (0 failing), 0 slew, capacitance or fanout violations
+   flow: eco before, shift SS setup WNS 715.02 ps TNS 0.00 ps (0 failing), hold WNS 28.76 ps TNS 0.00 ps (0 failing), 0 slew, capacitance or fanout violations
+   flow: eco before, shift FF setup WNS 846.52 ps TNS 0.00 ps (0 failing), hold WNS 2.39 ps TNS 0.00 ps (0 failing), 0 slew, capacitance or fanout violations
+
+The layout holds 1,481 hold buffers, against 1,010 in release 1.0. The worst setup paths at global route ran from
+the normalizer's scaling multipliers into ``precoder_data``, at +5.1 ps. The chains kept their lengths through the
+tree order (955 flip-flops in chains 0 to 5, 954 in chain 6 and 123 in chain 7).
+
+Sign-off
+--------
+
+``signoff run signoff/cjt_reconstructor16.toml`` passed 27 checks and failed two::
+
+   FAIL  electrical   12 of 13 items passed, 290 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_enable
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cjt_reconstructor16: run once with --record, and commit it
+   SIGNOFF FAIL cjt_reconstructor16 (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+   * - Setup at SS, ``func``
+     - +28.0 ps (TT +130.3, FF +185.1)
+   * - Hold at FF, ``func`` and ``shift``
+     - +2.4 ps (SS +28.8, TT +13.1)
+   * - Placed cells
+     - 70,717
+   * - Clock skew, latency at SS, clock-pin slew, port skew
+     - 30.0 ps, 354.6 ps, 36.7 ps, 14.1 ps
+   * - Utilization (signoff)
+     - 47.1%
+   * - Wire length
+     - 295,404 um
+   * - Router violations, DRC
+     - 0, 0 markers judged (56 of 280 windows)
+   * - Static IR drop
+     - 0.95% (6.6 mV), an estimate
+   * - Power, workload at TT
+     - 41.1 mW, an estimate
+   * - Lanes, cycles per full report
+     - 16, 5,014
+
+Every project check passed on the first pass: the scan shift simulation through all eight chains of the final
+netlist, the four-state simulation of ``cjt_reconstructor16`` in both reset orders, the SLVT share (0% of 70,717),
+the outline, the clock tree (``clk`` skew 32.7 ps at SS against 50 and 23.3 ps at FF against 30), the throughput
+figure (16 lanes, 5,014 cycles against 6,400), the abstract's keep-out, and flat timing of two instances at FF
+(hold +2.4 ps in ``func`` and ``shift``, as alone). The clock-pin slew check is not applicable, because the SDC sets
+no clock-path slew limit.
+
+Cause and fix
+-------------
+
+Release 1.0's SDCs hold ``scan_enable`` by case analysis in both modes, so signoff takes the port as static and
+does not ask for a port buffer. The derivative's ``shift`` SDC holds it at the flip-flops' ``SE`` pins instead, so
+the port switches in ``shift`` and needs a buffer like every other switching input. ``buffer_ports`` passes over
+an input under case analysis. The resize stage now lifts the ``func`` case analysis for the ports that a level names
+in ``buffered_case_ports`` while it buffers the ports, and the derivative's settings name ``scan_enable``. Release
+1.0's list is empty, so its stages run the same commands as before. The floorplan check follows the scan enable
+through its port buffer, and was seen to fail when one flip-flop's ``SE`` was moved to another net.
+
+The ``record`` check fails on any level that has no recorded figures yet. The derivative's figures are recorded
+from its second pass.
