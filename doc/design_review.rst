@@ -15,7 +15,7 @@ Rows E1 to E4 come from the review of release 1.1, the refusal of unprivileged w
 database of release 1.0 (Specification, section Release 1.1). Their status is that of the release run of commit
 6a40c7f, which repeated the ECO development run of commit f9361de. Rows D1 to D6 come from the review of the 16-lane
 derivative ``cjt_reconstructor16`` (Specification, section Derivative with 16 lanes). Their status is that of the
-derivative's first synthesis and floorplan, before any of its sign-off runs.
+clean-clone run of commit 5e4180c, which repeated the derivative's second development pass.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,8 @@ derivative's first synthesis and floorplan, before any of its sign-off runs.
        pace of every subband, so it is tested at that lane count
      - The derivative's ``+test=long_stall``, which drops ``precoder_ready`` within the last 16 read cycles of a
        readout, shows that it did and matches the model
-     - not yet run
+     - passes: 15 drops in the window, every beat matched the model. Fails with the window moved 32 cycles earlier
+       (``no drop of precoder_ready in the last 16 read cycles of a readout``)
    * - D2
      - The four-state and scan shift simulations instantiate ``cjt_reconstructor``. On the derivative they fail, or
        simulate the 12-lane RTL when ``rtl/`` is on the path.
@@ -234,7 +235,8 @@ derivative's first synthesis and floorplan, before any of its sign-off runs.
      - The top is renamed in every bench, script and constraint that names it, and scripts take the name from the
        level's settings where they can
      - The derivative's project checks (scan shift simulation, four-state simulation) on its own netlist and RTL
-     - not yet run
+     - passes: the scan shift simulation through all eight chains of the derivative's netlist, and the four-state
+       simulation of ``cjt_reconstructor16`` in both reset orders. Each fails when the top is not the level's
    * - D3
      - Release 1.0's flow holds ``scan_enable`` at the port in ``shift``, so its repair stages leave the flip-flops
        behind clock gates unclocked. On the derivative's longer chains, ``shift`` hold would be found only by
@@ -243,7 +245,8 @@ derivative's first synthesis and floorplan, before any of its sign-off runs.
      - The derivative's ``shift`` SDC holds ``scan_enable`` at the ``SE`` pins of the scan flip-flops, and its
        flow's ECO stage reads it as sign-off does. Release 1.0 keeps its own SDC so that it rebuilds exactly
      - ``shift`` hold at FF in the derivative's ECO stage and in its sign-off
-     - not yet run
+     - passes: ``shift`` hold +3.1 ps at FF in the ECO stage and in sign-off, with every flip-flop clocked. The
+       port took a buffer, since it now switches in ``shift``
    * - D4
      - The block is one design, and sweeps are out of scope. A second hardening of the same RTL could read as a
        comparison.
@@ -252,19 +255,19 @@ derivative's first synthesis and floorplan, before any of its sign-off runs.
        with its own configuration, limits and views, and it is presented by its own figures and never as a
        comparison
      - README and Integration notes
-     - Integration notes, section The 16-lane derivative. The README does not present the derivative yet
+     - README, section Derivative, and Integration notes, section The 16-lane derivative
    * - D5
      - Every new flip-flop is on ``clk``, so only the seven ``clk`` chains take them. The longest chain is about 975
        flip-flops, not the 890 first estimated.
      - minor
      - The longest chain is sized as the ``clk`` flip-flops divided by seven, and the ``apb_pclk`` chain is unchanged
      - The derivative's scan shift simulation and its ``shift`` timing
-     - first stitch at global placement: 955 flip-flops in chains 0 to 5, 954 in chain 6 and 123 in chain 7.
-       Simulation and timing not yet run
+     - 955 flip-flops in chains 0 to 5, 954 in chain 6 and 123 in chain 7. The scan shift simulation passes, and
+       ``shift`` setup and hold pass at every corner
    * - D6
      - A cell ceiling of 140,000 admits far more than the derivative's synthesized netlist of about 64,000 cells,
        against 102,000 for the released block.
      - minor
      - The ceiling stays at 102,000, twice the planned 51,000 cells, which were drawn for 16 lanes
      - signoff ``size`` on the derivative
-     - not yet run. The first synthesis has 64,725 cells
+     - passes: 70,539 placed cells against 102,000 (64,725 synthesized)

@@ -1810,6 +1810,43 @@ sign-off times it. Release 1.0's flow keeps its own ``shift`` SDC, which holds `
 that release 1.0 rebuilds exactly. Both levels read the ``shift`` port budgets from
 ``constraints/cjt_reconstructor_shift_ports.sdc``, and the derivative's ``func`` SDC reads release 1.x's.
 
+Layout of the derivative
+------------------------
+
+The derivative is laid out by release 1.x's stage scripts with its own settings. Placed setup at SS was +95.7 ps,
+with every lane, tree and accumulator endpoint above +200 ps, so the plan's pressure points (quadrant sums with four
+terms, the longer lane-to-tree wires and the phase word's fan-out to 16 lanes) needed no change to the floorplan,
+the flow or the tree. The derivative's ``func`` SDC is release 1.x's. Its ``shift`` SDC leaves the ``scan_enable``
+port free, so the port switches in ``shift``, and the resize stage gives it a port buffer (``buffered_case_ports``
+in the derivative's settings). The figures below come from the clean-clone run of commit 5e4180c, which repeated
+the derivative's second development pass exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Derivative
+   * - Synthesized netlist
+     - 64,725 cells
+   * - Placed cells after detailed placement
+     - 67,414
+   * - Placed cells after the clock tree and its repair
+     - 70,496
+   * - Placed cells, final (signoff's count)
+     - 70,539, with 1,482 hold buffers
+   * - Clock gates, balance buffers, gates upsized
+     - 130, 30, 146
+   * - ``clk`` skew at SS and FF (``scripts/clock_tree.tcl``)
+     - 31.2 ps and 22.0 ps, against 50 and 30
+   * - Setup at SS, hold at FF, ``func`` and ``shift``
+     - +14.6 ps, +3.1 ps
+   * - Utilization, routed
+     - 46.9%
+
+The run records Derivative: first synthesis, outline and placement and Derivative: first full pass give each stage
+and the changes between the passes.
+
 Verification of the derivative
 ------------------------------
 

@@ -111,3 +111,62 @@ through its port buffer, and was seen to fail when one flip-flop's ``SE`` was mo
 
 The ``record`` check fails on any level that has no recorded figures yet. The derivative's figures are recorded
 from its second pass.
+
+Second pass
+-----------
+
+The second pass repeated the flow from the resize stage with the port buffer (commit 1e692bd), then ran
+``make d16-signoff SIGNOFF_ARGS=--record``, which gave SIGNOFF PASS with 28 checks passed and wrote the
+derivative's rows of ``runs/signoff.csv`` (commit 5e4180c). The project checks passed again.
+
+The new buffer moved the placement slightly, and at global route the second hold repair put two hold buffers on
+``precoder_ready`` around its port buffer. That input also starts the worst setup paths, through the skid buffer's
+select (49 loads) into ``precoder_data``, so setup at global route fell to -5.7 ps::
+
+   flow: after hold repair, setup 14.6 ps at SS, hold 8.0 ps at FF
+   flow: after the second hold repair, setup -5.7 ps at SS, hold 8.3 ps at FF
+
+Both buffers come from the flow's input hold margin of 20 ps, which sign-off does not apply. Detailed routing and
+extraction gave back 20 ps, and the ECO stage found nothing to repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - Setup at SS, ``func``
+     - +28.0 ps
+     - +14.6 ps (TT +124.6, FF +182.7)
+   * - Hold at FF, ``func`` and ``shift``
+     - +2.4 ps
+     - +3.1 ps (SS +29.3, TT +16.0)
+   * - Placed cells, hold buffers
+     - 70,717, 1,481
+     - 70,539, 1,482
+   * - Clock skew, latency at SS, clock-pin slew, port skew
+     - 30.0, 354.6, 36.7, 14.1 ps
+     - 30.0, 351.8, 34.3, 11.5 ps
+   * - ``clk`` skew in the clock tree check, SS and FF
+     - 32.7, 23.3 ps
+     - 31.2, 22.0 ps
+   * - Utilization, wire length
+     - 47.1%, 295,404 um
+     - 46.9%, 295,213 um
+   * - Router violations, DRC
+     - 0, 0 markers judged
+     - 0, 0 markers judged (56 of 280 windows)
+   * - Static IR drop, power at TT (estimates)
+     - 0.95%, 41.1 mW
+     - 0.95%, 41.1 mW
+   * - signoff ``electrical``
+     - fails on ``scan_enable``
+     - passes
+
+A clean clone of commit 2cb8356, run with ``make signoff THREADS=8`` beside these passes, rebuilt the first pass of
+the derivative with the same figures in every field of its report (the simulation time aside), so the derivative's
+flow repeats exactly at 6 threads. The same run gave SIGNOFF PASS for release 1.0 (``record`` passing) and for
+release 1.1 (``frozen`` passing), with the new make rules and check scripts.
+
+Not judged: the DRC windows that signoff's draw did not pick (224 of 280), and power and IR drop beyond their
+estimates on typical-only SRAM views.

@@ -209,6 +209,51 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - \-
      - 0 router violations, 0 DRC markers judged
      - 59,549 placed cells (1.1), 59,488 (1.0)
+   * - derivative, first synthesis and placement (:doc:`d16-placement`)
+     - 706d218
+     - detailed placement, floorplan check, signoff --early
+     - +95.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 67,413 placed cells
+   * - derivative, bench, coverage and mutants (:doc:`d16-function`)
+     - 8b0313c
+     - signoff ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - derivative, first full pass, SIGNOFF FAIL on ``electrical`` and ``record`` (:doc:`d16-first-pass`)
+     - 2cb8356
+     - GDS, ECO stage, views, full signoff, project checks
+     - +28.0
+     - 0
+     - +2.4 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 70,717 placed cells
+   * - derivative, second pass with the ``scan_enable`` port buffer, SIGNOFF PASS with --record (:doc:`d16-first-pass`)
+     - 1e692bd
+     - GDS, ECO stage, views, full signoff, project checks
+     - +14.6 (-5.7 at global route)
+     - 0
+     - +3.1 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 70,539 placed cells
+   * - clean-clone run of all three levels (:doc:`d16-first-pass`)
+     - 2cb8356, clean clone
+     - ``make signoff``: SIGNOFF PASS for releases 1.0 and 1.1, the derivative's first pass again
+     - +44.66 (1.0, 1.1), +28.0 (derivative)
+     - 0
+     - +5.03, +2.4 at FF
+     - \-
+     - 0 router violations, 0 DRC markers judged
+     - 59,488 (1.0), 59,549 (1.1), 70,717 (derivative)
 
 .. toctree::
    :hidden:
@@ -228,3 +273,6 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    handoff-1.1
    flat-parent
    eco1
+   d16-placement
+   d16-function
+   d16-first-pass

@@ -3,7 +3,8 @@
 `cjt_reconstructor` is the coherent joint-transmission Type II CSI reconstructor of a massive-MIMO baseband SoC.
 It takes one UE's multi-TRP Type II report on a 64-bit stream and produces one concatenated, jointly normalized
 precoder for up to four TRPs of 32 ports, two layers and 19 subbands, as 12-bit I/Q on a second 64-bit stream. It
-is hardened flat on ASAP7 at 1.0 GHz with eight SRAM macros. The SoC carries two instances.
+is hardened flat on ASAP7 at 1.0 GHz with eight SRAM macros. The SoC carries two instances. A SoC that needs the
+16-lane throughput uses the derivative `cjt_reconstructor16` instead, a separate hard block described below.
 
 ![Routed layout, 12 lanes](doc/images/final.png)
 
@@ -13,39 +14,20 @@ northeast corner. Wires are not drawn.
 
 ## Status
 
-**Release 1.1, SIGNOFF PASS.** The release run is `make signoff THREADS=8 RELEASE=1` from a clean clone of commit
-6a40c7f: it rebuilt release 1.0 from synthesis to GDS and views and signed it off under the release bars, then made
-the ECO and its views and ran `make eco-signoff` under the same bars. `signoff` (version 1.6d) passed all 30 checks
-that apply to release 1.1 (antenna, rebuilt, levels and faults not applicable), `frozen`, `goals` and `record` among
-them, and all 29 that apply to release 1.0, and the project's own checks passed on both. Later commits than 6a40c7f
-change documents and records, and move the clock tree check's extraction read-back into the checks' shared
-`scripts/check_common.tcl` (commit a04249a); the clock tree check then printed the same lines on the release run's
-layout. Release 1.1 refuses APB writes with `apb_pprot[0]` = 0
-(`apb_pslverr` = 1, no effect) and is otherwise release 1.0. It is made as an ECO on release 1.0's final database:
-the RTL and bench changes are patches in `eco/`, and `eco/eco1.tcl` takes the fan-in cones of the 22 changed
-registers from the resynthesized patched RTL into the routed database, removes the 92 cells left without loads,
-buffers the newly loaded `apb_pprot[0]` port, legalizes only the 153 new cells and routes the changed nets. The
-release's own ECO stage, final stage, GDS and views follow, and `signoff/cjt_reconstructor_eco1.toml` signs it off
-with a `[frozen]` table on release 1.0's database and the ECO's own goals. The release note (doc/release-1.1) lists
-the views and their make targets and what was and was not run; the run record Release 1.1 ECO (runs/eco1) gives
-the changes and the timing before and after.
+**Release 1.1, SIGNOFF PASS, unchanged.** Releases 1.0 and 1.1 keep their RTL, benches, constraints, settings and
+stage behaviour. This work added the derivative beside them, so the make rules, the shift SDC (its port budgets
+now sit in `constraints/cjt_reconstructor_shift_ports.sdc`, read by both levels) and the project's check scripts
+changed, and the release run was repeated. `make signoff THREADS=8 RELEASE=1` from a clean clone of commit 5e4180c
+rebuilt release 1.0 from synthesis to GDS and views, signed it off under the release bars with `record` holding it
+to `runs/signoff.csv`, made release 1.1's ECO on its database and signed that off with `frozen` passing. Both gave
+SIGNOFF PASS and the project's checks passed on both. The figures below equal those of release 1.1's own release
+run of commit 6a40c7f, and a clean clone of commit 2cb8356 (`make signoff THREADS=8`) gave the same.
 
-**Release 1.0, SIGNOFF PASS**, still rebuilt and signed off by the same `make signoff`: its RTL, bench, constraints
-and flow stages are unchanged, and signoff's `record` check holds it within 2% of the figures in `runs/signoff.csv`.
-Release 1.0's own release run was `make signoff THREADS=8 RELEASE=1` from a clean clone of commit 8c1062a (doc/release).
-
-Release 1.1 also corrects the hand-off of release 1.0 (runs/handoff-1.1, runs/flat-parent):
-
-- The `shift` SDC now holds `scan_enable` at the scan flip-flops' SE pins, because OpenSTA passes no rising edge
-  through a clock gate whose SE is held at 1; the hand-off `shift` reports time every flip-flop (0 unclocked of
-  6,096) and fail on an unclocked one, and `shift` Liberty models at SS and FF are delivered.
-- `scripts/clock_tree.tcl` read the extraction only into the database, so its timer saw no wires; it now reads it
-  back, and its clock latency (the flip-flops' mean of early and late arrival) equals signoff's, 343.0 ps at SS.
-- `make flat-parent` times two instances flat at FF. Hold inside the block reads the same as alone (+5.0 ps), and
-  input-port hold at most 0.9 ps worse, so no hold margin was added.
-- The floorplan check's fixed-outline items were seen to fail on a wrong outline and on wrong settings.
-
-`signoff/pending` does not exist, since nothing is open.
+Release 1.1 refuses APB writes with `apb_pprot[0]` = 0 (`apb_pslverr` = 1, no effect) and is otherwise release 1.0.
+It is made as an ECO on release 1.0's final database: the RTL and bench changes are patches in `eco/`, and
+`eco/eco1.tcl` copies the fan-in cones of the 22 changed registers from the resynthesized patched RTL into the routed
+database. The release note (doc/release-1.1) lists the views and what was and was not run, and the run record
+Release 1.1 ECO (runs/eco1) gives the changes.
 
 | Target | Limit | Release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -68,17 +50,7 @@ Release 1.1 also corrects the hand-off of release 1.0 (runs/handoff-1.1, runs/fl
 | Coverage, lines and branches | 90% | 99.6%, 98.2% | 99.6%, 98.2% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 93.3%, 95.0% |
 
-Both columns come from the release run of 6a40c7f (`build/signoff/cjt_reconstructor_eco1/report.json` and
-`build/signoff/cjt_reconstructor/report.json`, the project checks' logs in `build/eco1/checks/logs` and
-`build/checks/logs`). Release 1.0's sign-off figures in that run equal those recorded from commit 95a0c73 and
-released at 8c1062a. The ECO's figures equal those of its development run, recorded in `runs/signoff.csv`.
-
-The project's own checks pass on both releases in the same run: the scan shift simulation through all eight chains
-of the final netlist, the four-state reset simulation for both release orders (release 1.1 with its patched bench),
-the SLVT share, the outline, the clock tree at SS and FF, the throughput figure, the abstract's keep-out and the flat
-parent; the clock-pin slew check is not applicable, because the SDC sets no clock-path slew limit.
-
-Known limits, though no check fails on them:
+Known limits of release 1.x, though no check fails on them:
 
 - Power and IR drop are estimates: the SRAM views are typical only, and the SRAM power includes the specification's
   assumed 1.5 mW per macro. Paths through the SRAMs are timed on those typical views with a 10% derate.
@@ -89,10 +61,9 @@ Known limits, though no check fails on them:
 - In release 1.1, hold to the 22 changed APB registers at FF is 21.9 ps against 31.2 ps in release 1.0, because the
   copied cones carry none of the hold buffers of the old D nets and the ECO stage repairs only below 0.
 - The `[frozen]` exception list names the 92 removed cells of release 1.0's database; it holds while release 1.0
-  rebuilds exactly, which it does at a fixed thread count.
-- The ECO stage times `shift` with the committed SDC, so its own `shift` figures leave out the flip-flops behind clock
-  gates; signoff and the hand-off reports time them. Its setup repair, `shift` repair and second round have not had a
-  database that needed them.
+  rebuilds exactly, which it does at 8 threads.
+- Release 1.x's ECO stage times `shift` with the committed SDC, so its own `shift` figures leave out the flip-flops
+  behind clock gates; signoff and the hand-off reports time them.
 - Of release 1.0's 1,010 hold buffers, 450 serve input ports (about 176 of them from the flow's 20 ps input hold
   margin), 273 the SRAM inputs and 269 paths between registers.
 - The resizer gives every constant input its own tie cell (3,954 in all), the largest single layout addition.
@@ -100,57 +71,138 @@ Known limits, though no check fails on them:
 - One mutant survivor in release 1.1's draw (the unpacker's clock-gate enable held at 1) changes no output
   (runs/mutants); release 1.0's draw has three.
 - The Liberty models' SRAM arcs rest on the typical views.
-- CI runs `signoff --early` on release 1.0's placed database only, since the ECO places no design of its own.
+- Until commit 2cb8356 the throughput check of release 1.0 read the newest workload log under `build/signoff` of any
+  level. In a whole `make signoff` that was its own, since release 1.1 is signed off later, but the check run alone
+  after it read release 1.1's (the same 7,296 cycles). It now reads its own level's log.
+
+## Derivative `cjt_reconstructor16` (16 lanes)
+
+![Routed layout, 16 lanes](doc/images/d16_final.png)
+
+`cjt_reconstructor16` is release 1.1's design built with 16 term lanes, for the 16-lane bound of 6,400 cycles per
+full report. It has release 1.1's ports, registers, privileged writes, clocks, modes, port budgets, pin sides,
+keep-out, SRAMs and eight scan chains, and its ID register reads 0x434A5410. It is hardened as its own block with its
+own outline, settings, sign-off configuration, locked limits and views, all named `cjt_reconstructor16`. Its
+sources are made in `build/cjt_reconstructor16/src` from the locked RTL and benches, release 1.1's patches and the
+derivative's own patches in `cjt_reconstructor16/`. The specification's section Derivative with 16 lanes derives
+its outline (3,514 sites by 502 rows, a die of 194.076 x 139.860 um) from its first synthesis, and the outline is
+fixed in `cjt_reconstructor16/settings.tcl`.
+
+**Stage: first full pass, SIGNOFF PASS.** In the clean-clone run of commit 5e4180c, `make signoff` took the
+derivative (at 6 threads, beside release 1.0) to GDS and every view and ran `signoff/cjt_reconstructor16.toml` in
+both modes at SS, TT and FF: SIGNOFF PASS with 29 checks passed, `record` among them, and every project check passed.
+Its outline has not yet joined its locked limits as a die-area goal, and no release of the derivative has been
+made, so `make signoff RELEASE=1` does not hold it to the release bars. `signoff/pending` does not exist, since
+nothing is open.
+
+| Target | Limit | `cjt_reconstructor16` |
+|---|---|---|
+| Lanes | exactly 16 | 16 |
+| Cycles per full report, sustained | 6,400 | 5,014 |
+| Placed cells (signoff's count) | at most 102,000 | 70,539 (64,725 synthesized) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | +14.6 ps (TT +124.6, FF +182.7) |
+| Hold, 10 ps uncertainty, `func` and `shift` | slack at least 0 | +3.1 ps at FF (SS +29.3, TT +16.0) |
+| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 31.2 ps, 22.0 ps |
+| Clock skew, latency at SS, clock-pin slew, port skew | signoff `clocks` | 30.0 ps, 351.8 ps, 34.3 ps, 11.5 ps |
+| Flat parent of two instances, hold at FF | at least 0 in every class | +3.1 ps (func and shift) |
+| Die area, utilization | no goal yet; 45% at freeze | 27,143.5 um2; 45.08% at floorplan, 46.9% routed |
+| Longest scan chain | `clk` flip-flops over seven chains | 955 flip-flops (6,684 on `clk`, 123 on `apb_pclk`) |
+| SLVT share | at most 32% | 0% |
+| Router violations, DRC | none | 0, 0 markers judged (56 of 280 windows) |
+| Static IR drop | 3% per rail | 0.95% (6.6 mV), an estimate |
+| Power, workload at TT | none set | 41.1 mW (estimate) |
+| Coverage, lines and branches | 90% | 99.6%, 98.1% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% |
+
+Every figure in this table comes from the run of 5e4180c (`build/signoff/cjt_reconstructor16/report.json` and
+`build/cjt_reconstructor16/checks/logs`). It repeats the derivative's second development pass, whose figures were
+recorded in `runs/signoff.csv` (runs/d16-first-pass), exactly.
+
+How it got there (runs/d16-placement, runs/d16-function, runs/d16-first-pass):
+
+- Placed setup at SS was +95.7 ps with the lanes, tree and accumulator all above +200 ps, so the four-term quadrant
+  sums and the wider lane array needed no floorplan or tree change.
+- `+test=long_stall` drops `precoder_ready` in the last 16 read cycles of every subband's readout, logs each drop,
+  matches the model and fails without such a drop (seen to fail with the window moved).
+- The derivative's `shift` SDC holds `scan_enable` at the scan flip-flops' `SE` pins, so its ECO stage and sign-off
+  time every flip-flop behind a clock gate in `shift`. The port then switches in `shift`, and the first pass failed
+  signoff's `electrical` check on the unbuffered `scan_enable` port. The resize stage now buffers it (derivative
+  only), and the second pass passed.
+
+Known limits and weaknesses of the derivative:
+
+- Setup at SS is +14.6 ps, against +28.0 ps in the first pass. The worst paths start at `precoder_ready`, which
+  carries two hold buffers from the flow's 20 ps input hold margin and fans out to 49 loads of the skid buffer.
+  Sign-off reads that input's hold without the margin.
+- Hold at FF is +3.1 ps, with 1,482 hold buffers. The flat parent reads the same inside the block.
+- Power and IR drop are estimates on typical-only SRAM views, as for release 1.x. DRC judged 56 of 280 windows.
+- One mutant survivor (the unpacker's clock-gate enable held at 1, the same as release 1.x's) rests on simulation
+  of every output in every cycle, not on a proof (runs/d16-function).
+- The flow's repair stages before the ECO stage time `func` only. `shift` hold on scan hops is repaired there in
+  `func`, where the same hops are timed, and the ECO stage times and would repair `shift` with the derivative's SDC;
+  it found nothing to repair.
+- The outline has no die-area goal in the locked limits yet.
 
 ## Checks
 
 The sign-off tool is the installed `signoff` command (version 1.6d), which this project needs and does not
-contain. Release 1.0's configuration is `signoff/cjt_reconstructor.toml` and release 1.1's is
-`signoff/cjt_reconstructor_eco1.toml`. Both include the specification's locked limits in
-`signoff/cjt_reconstructor.limits.toml`.
+contain. Release 1.0's configuration is `signoff/cjt_reconstructor.toml`, release 1.1's is
+`signoff/cjt_reconstructor_eco1.toml` and the derivative's is `signoff/cjt_reconstructor16.toml`. The first two
+include the specification's locked limits in `signoff/cjt_reconstructor.limits.toml`, and the derivative's includes
+`signoff/cjt_reconstructor16.limits.toml`.
 
 The test command is
 
     make ci
 
 It runs the model's self-check, regenerates the test cases and fails if they differ from the committed ones, runs
-the lane bench over all 4,096 phases, proves the reduction tree's unregistered carry bits zero at 12 and 16 lanes
-and sees the same proof fail for one bit more (`make test-tree`), runs `signoff run signoff/cjt_reconstructor.toml
---only lock,design,bench,coverage,mutants`, applies the release 1.1 patches (`make eco1-src`) and runs `signoff run
-signoff/cjt_reconstructor_eco1.toml --only lock,design,bench,mutants`, runs the flow through detailed placement,
-holds the placed design to the floorplan and scan targets (`make check-floorplan`) and runs `signoff --early` on the
-placed database. `.ci/run` calls it.
+the lane bench over all 4,096 phases and proves the reduction tree's unregistered carry bits zero at 12 and 16 lanes
+(and sees the same proof fail for one bit more). It then runs two sides in parallel. Release 1.x runs `signoff run
+--only lock,design,bench,coverage,mutants` on release 1.0, applies the release 1.1 patches and runs `lock`,
+`design`, `bench` and `mutants` on release 1.1, runs the flow through detailed placement, holds the placed design to
+the floorplan and scan targets (`make check-floorplan`) and runs `signoff --early` on the placed database. The
+derivative runs `make d16-function` (`lock`, `design`, `bench`, `coverage` and `mutants`), `make d16-place`, `make
+d16-check-floorplan` and `make d16-early`. `.ci/run` calls it.
 
 `make signoff` rebuilds release 1.0 from synthesis to GDS and the hand-off views, runs its whole `signoff`
-configuration and then the project's own checks (`make project-checks`), and then runs `make eco-signoff`, which
-makes release 1.1 from release 1.0's final database (`make eco1`) and runs its configuration and the same project
-checks on it with the patched RTL and benches. The project checks are a scan shift simulation through all eight
+configuration and the project's own checks (`make project-checks`), and then runs `make eco-signoff`, which makes
+release 1.1 from release 1.0's final database and signs it off with the same checks on the patched RTL and benches.
+Beside release 1.0 it starts `make d16-signoff`, which builds the derivative at 6 threads from its sources to GDS
+and views, signs it off and runs the same project checks on it, with its log in
+`build/cjt_reconstructor16/make_signoff.log`. The project checks are a scan shift simulation through all eight
 chains of the final netlist, a four-state reset simulation in Icarus, the SLVT share, the outline and utilization,
 clock skew and latency at SS and FF against the specification's skew targets, the clock-pin slew (which the SDC
 does not limit, so it reports that and passes), the throughput figure, the abstract's keep-out (`make
-check-abstract`) and flat timing of two instances at FF (`make flat-parent`). Each of these was seen to fail once on
-a bad input. `make signoff RELEASE=1` applies signoff's release bars to both releases. `make signoff
-SIGNOFF_ARGS=--record` writes `runs/signoff.csv`; without it, signoff's `record` check compares each run's main
-figures with that file.
+check-abstract`) and flat timing of two instances at FF (`make flat-parent`). Each takes the level's top from the
+make variable `DESIGN`, and each was seen to fail once on a bad input, the derivative's forms included. `make
+signoff RELEASE=1` applies signoff's release bars to releases 1.0 and 1.1. `make signoff SIGNOFF_ARGS=--record`
+writes `runs/signoff.csv`; without it, signoff's `record` check compares each run's main figures with that file.
 
-What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 470f7fe with an empty HOME: exit 0
-in 9.9 minutes on this machine; on commit 6a40c7f at THREADS=6 alongside the release run it took 10.2):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 9020f2b with an empty HOME: exit 0
+in 14.3 minutes on this machine, while a derivative sign-off and another clone's release run shared it):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants` of release 1.0, with three survivors
   that change no output (runs/mutants).
 - signoff `lock`, `design`, `bench` (all twelve runs, `+test=privilege` among them) and `mutants` of release 1.1,
   with one survivor that changes no output.
-- the flow through detailed placement, `make check-floorplan` (seen to fail on a basis table turned R180, a wire
-  through the keep-out and a wrong outline) and `signoff --early` on the placed database.
+- signoff `lock`, `design`, `bench` (twelve runs), `coverage` and `mutants` of the derivative, with one survivor
+  that changes no output.
+- the flow of release 1.0 and of the derivative through detailed placement, the floorplan check of each and
+  `signoff --early` on each placed database.
 - the model self-check, the regeneration of the cases, the lane bench over all 4,096 phases and the tree-carry proof.
+
+CI has no `../shared`, so signoff's `lock` check is not applicable there; the runs of record compare the lock.
 
 ## Hand-off views
 
-`make views` writes release 1.0's views into `build/views/` and `make eco1` writes release 1.1's into
-`build/eco1/views/`: GDS, the LEF abstract with the keep-out open on M1 to M7, Liberty timing models of `func` at SS,
-TT and FF and of `shift` at SS and FF, the netlist, SPEF, an SDC for each mode, the traced scan chain order, and
-timing, port-budget, power and IR-drop reports. The release notes (doc/release, doc/release-1.1) list each view with
-its make target, and the integration notes tell the SoC team how to use them.
+`make views` writes release 1.0's views into `build/views/`, `make eco1` writes release 1.1's into
+`build/eco1/views/`, and `make d16` writes the derivative's into `build/cjt_reconstructor16/views/`, each named after
+its own cell: GDS, the LEF abstract with the keep-out open on M1 to M7, Liberty timing models of `func` at SS, TT
+and FF and of `shift` at SS and FF, the netlist, SPEF, an SDC for each mode, the traced scan chain order, and
+timing, port-budget, power and IR-drop reports. The release notes (doc/release, doc/release-1.1) list each view of
+release 1.x with its make target, and the integration notes tell the SoC team how to use them and what differs for
+the derivative. A SoC library must not hold both `cjt_reconstructor` and `cjt_reconstructor16` under one name, and
+the views keep them apart.
 
 ## Layout of the repository
 
@@ -160,18 +212,21 @@ its make target, and the integration notes tell the SoC team how to use them.
 | `tb/` | the top-level testbench, the lane bench and the macro and clock-gate simulation models |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | test cases generated by `python3 model/gen_cases.py` |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage and the view writers |
-| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof) and the hold-buffer and unit-size reports |
+| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof), the fixed outlines of each level and the hold-buffer and unit-size reports |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO script and its make rules |
-| `signoff/` | sign-off configurations of both releases and the limits |
+| `cjt_reconstructor16/` | the 16-lane derivative: its patches, settings, design description and make rules |
+| `signoff/` | sign-off configurations of every level and the limits |
 | `doc/` | specification, interface, integration notes, review table and release notes |
 | `runs/` | run table and run records |
 
 ## Building
 
 The flow uses the installed OpenROAD, Yosys, Verilator, Icarus and KLayout, and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7` in place. `make place THREADS=8` builds through detailed placement under `build/flow/`
-in about six minutes, and `make final gds views THREADS=8` to the GDS and views in about 40 more. A whole
-`make signoff THREADS=8` takes about 100 minutes, of which release 1.1 (`make eco-signoff`: synthesis, the ECO,
-views, sign-off and checks) is about 40. The recorded runs used 8 threads, at which results repeat exactly.
+`$FLOW_HOME/platforms/asap7` in place. `make place THREADS=8` builds release 1.0 through detailed placement under
+`build/flow/` in about six minutes, and `make final gds views THREADS=8` to the GDS and views in about 40 more.
+`make d16-place` and `make d16` do the same for the derivative under `build/cjt_reconstructor16/` at its pinned 6
+threads, in about 10 and 50 minutes. A whole `make signoff THREADS=8` took about 110 minutes with the derivative
+beside release 1.0. The recorded runs used 8 threads for release 1.x and 6 for the derivative, at which results
+repeat exactly.
