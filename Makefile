@@ -291,6 +291,21 @@ ci-early: $(FLOW_DIR)/4_3_detail_place.odb
 
 # Full sign-off: the layout to GDS, the views, the signoff command and the project's own checks
 
+# Copy the locked RTL and benches into FOLDER/src and apply the patches: $(call patch_sources,FOLDER,PATCHES,LABEL)
+# Only files whose content changed are replaced, so that a new checkout does not start synthesis again.
+define patch_sources
+	@rm -rf $(1)/patched
+	@mkdir -p $(1)/patched $(1)/src
+	cp -r rtl tb $(1)/patched/
+	@for patch in $(2); do \
+	  echo "$(3): applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(1)/patched < $$patch || exit 1; \
+	done
+	rsync -rc --delete $(1)/patched/ $(1)/src/
+	@rm -rf $(1)/patched
+	@touch $(1)/src/stamp
+endef
+
 include scripts/signoff.mk
 include eco/eco1.mk
 include cjt_reconstructor16/level.mk

@@ -21,19 +21,8 @@ ifneq ($(FLOW_DIR),$(D16_FLOW_DIR))
 
 d16-src: $(D16_SRC)/stamp
 
-# Copy the locked RTL and benches and apply the patches
-# Only files whose content changed are replaced, so that a new checkout does not start synthesis again.
 $(D16_SRC)/stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(D16_PATCHES)
-	@rm -rf $(D16_DIR)/patched
-	@mkdir -p $(D16_DIR)/patched $(D16_SRC)
-	cp -r rtl tb $(D16_DIR)/patched/
-	@for patch in $(D16_PATCHES); do \
-	  echo "d16: applying $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(D16_DIR)/patched < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(D16_DIR)/patched/ $(D16_SRC)/
-	@rm -rf $(D16_DIR)/patched
-	@touch $@
+	$(call patch_sources,$(D16_DIR),$(D16_PATCHES),d16)
 
 # The patched RTL, with the top renamed
 D16_RTL_FILES := $(sort $(patsubst rtl/%,$(D16_SRC)/rtl/%,$(filter-out rtl/cjt_reconstructor.sv,$(RTL_FILES))) \

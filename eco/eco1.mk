@@ -14,19 +14,8 @@ ifneq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 
 eco1-src: $(ECO_SRC)/stamp
 
-# Copy the locked RTL and benches and apply the patches
-# Only files whose content changed are replaced, so that a new checkout does not start synthesis again.
 $(ECO_SRC)/stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv) $(ECO_PATCHES)
-	@rm -rf $(ECO_DIR)/patched
-	@mkdir -p $(ECO_DIR)/patched $(ECO_SRC)
-	cp -r rtl tb $(ECO_DIR)/patched/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/patched < $$patch || exit 1; \
-	done
-	rsync -rc --delete $(ECO_DIR)/patched/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/patched
-	@touch $@
+	$(call patch_sources,$(ECO_DIR),$(ECO_PATCHES),eco)
 
 # The patched RTL, named as the release's RTL_FILES
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
