@@ -129,6 +129,31 @@ select (49 loads) into ``precoder_data``, so setup at global route fell to -5.7 
 Both buffers come from the flow's input hold margin of 20 ps, which sign-off does not apply. Detailed routing and
 extraction gave back 20 ps, and the ECO stage found nothing to repair.
 
+The worst setup path of the second pass at SS, from the flow's final report (``final_timing_SS.txt``), with the
+clock tree lines left out. The port delay counts from the register nearest the mean clock arrival::
+
+   Startpoint: precoder_ready (input port clocked by clk)
+   Endpoint: u_normalizer.precoder_data[0]_reg
+                   17.8    0.5  374.9 ^ u_datapath.power_accumulator.square[10]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                         500.0  874.9 ^ input external delay
+        1    8.9   34.3   14.6  889.5 ^ precoder_ready (in)
+        1    0.6   10.0   25.2  914.7 ^ hold8097/Y (BUFx2_ASAP7_75t_L)
+        4   10.7   43.3   38.3  953.0 ^ input2122/Y (BUFx4_ASAP7_75t_L)
+        2    6.9   48.0   48.7 1001.7 ^ hold8098/Y (BUFx2_ASAP7_75t_L)
+        3    2.6   49.8   31.8 1033.5 v _092107_/Y (NOR2x1_ASAP7_75t_L)
+        9    8.7   82.7   66.1 1099.6 v _092108_/Y (AO21x1_ASAP7_75t_L)
+       49   46.1   43.1   51.6 1151.2 v place1128/Y (BUFx10_ASAP7_75t_L)
+        1    0.8   18.9  115.2 1266.4 v _092326_/Y (AO21x1_ASAP7_75t_L)
+                   19.0    0.1 1266.5 v u_normalizer.precoder_data[0]_reg/D (SDFHx1_ASAP7_75t_L)
+                   19.0    0.5 1330.2 ^ u_normalizer.precoder_data[0]_reg/CLK (SDFHx1_ASAP7_75t_L)
+                         -30.0 1300.2   clock uncertainty
+                         -19.2 1281.1   library setup time
+                                 14.6   slack (MET)
+
+The two hold buffers take 74 ps of this path. A later pass could spend that on setup by giving ``precoder_ready`` a
+smaller flow margin than the 20 ps that release 1.0 needed for its inputs, or by a cone that does not fan the ready
+input out to every output register.
+
 .. list-table::
    :header-rows: 1
 
