@@ -178,8 +178,9 @@ make variable `DESIGN`, and each was seen to fail once on a bad input, the deriv
 signoff RELEASE=1` applies signoff's release bars to releases 1.0 and 1.1. `make signoff SIGNOFF_ARGS=--record`
 writes `runs/signoff.csv`; without it, signoff's `record` check compares each run's main figures with that file.
 
-What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 9020f2b with an empty HOME: exit 0
-in 14.3 minutes on this machine, while a derivative sign-off and another clone's release run shared it):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 4dcb686 with an empty HOME and no
+other environment: exit 0 in 14.2 minutes on this machine, while the run of 5e4180c shared it; on commit 9020f2b it
+took 14.3):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants` of release 1.0, with three survivors
   that change no output (runs/mutants).
