@@ -195,3 +195,19 @@ release 1.1 (``frozen`` passing), with the new make rules and check scripts.
 
 Not judged: the DRC windows that signoff's draw did not pick (224 of 280), and power and IR drop beyond their
 estimates on typical-only SRAM views.
+
+Release run
+-----------
+
+``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 5e4180c, whose checkout had the locked files
+beside it, exited 0 after 102 minutes. It gave SIGNOFF PASS for release 1.0 (29 checks, ``lock`` and ``record``
+among them), for release 1.1 (30 checks, ``frozen``, ``goals`` and ``record`` among them) and for the derivative
+(29 checks, ``record`` among them), and every project check passed on each level::
+
+   SIGNOFF PASS cjt_reconstructor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cjt_reconstructor16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cjt_reconstructor_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The derivative's report equals that of the second pass in every figure but the simulation time, and the release
+bars were applied to releases 1.0 and 1.1 only.
+

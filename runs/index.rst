@@ -254,6 +254,16 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - \-
      - 0 router violations, 0 DRC markers judged
      - 59,488 (1.0), 59,549 (1.1), 70,717 (derivative)
+   * - release run of all three levels (:doc:`d16-first-pass`)
+     - 5e4180c, clean clone
+     - ``make signoff RELEASE=1``: SIGNOFF PASS for releases 1.0 and 1.1 under the release bars and for the
+       derivative, every project check passing, 102 minutes
+     - +44.66 (1.0), +44.65 (1.1), +14.56 (derivative)
+     - 0
+     - +5.03, +5.03, +3.14 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 59,488 (1.0), 59,549 (1.1), 70,539 (derivative)
 
 .. toctree::
    :hidden:

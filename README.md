@@ -18,10 +18,13 @@ northeast corner. Wires are not drawn.
 stage behaviour. This work added the derivative beside them, so the make rules, the shift SDC (its port budgets
 now sit in `constraints/cjt_reconstructor_shift_ports.sdc`, read by both levels) and the project's check scripts
 changed, and the release run was repeated. `make signoff THREADS=8 RELEASE=1` from a clean clone of commit 5e4180c
-rebuilt release 1.0 from synthesis to GDS and views, signed it off under the release bars with `record` holding it
-to `runs/signoff.csv`, made release 1.1's ECO on its database and signed that off with `frozen` passing. Both gave
-SIGNOFF PASS and the project's checks passed on both. The figures below equal those of release 1.1's own release
-run of commit 6a40c7f, and a clean clone of commit 2cb8356 (`make signoff THREADS=8`) gave the same.
+(exit 0 in 102 minutes) rebuilt release 1.0 from synthesis to GDS and views and signed it off under the release bars
+(SIGNOFF PASS, 29 checks passed, `lock` and `record` among them), then made release 1.1's ECO on its database and
+signed that off (SIGNOFF PASS, 30 checks passed, `frozen`, `goals` and `record` among them). The project's checks
+passed on both. The figures below equal those of release 1.1's own release run of commit 6a40c7f, and a clean clone
+of commit 2cb8356 (`make signoff THREADS=8`) gave the same. Later commits than 5e4180c change documents, records and
+one make function, which copies and patches the sources of release 1.1 and of the derivative (commit 5543f86); CI
+ran it on commit 4dcb686.
 
 Release 1.1 refuses APB writes with `apb_pprot[0]` = 0 (`apb_pslverr` = 1, no effect) and is otherwise release 1.0.
 It is made as an ECO on release 1.0's final database: the RTL and bench changes are patches in `eco/`, and
@@ -228,6 +231,6 @@ The flow uses the installed OpenROAD, Yosys, Verilator, Icarus and KLayout, and 
 `$FLOW_HOME/platforms/asap7` in place. `make place THREADS=8` builds release 1.0 through detailed placement under
 `build/flow/` in about six minutes, and `make final gds views THREADS=8` to the GDS and views in about 40 more.
 `make d16-place` and `make d16` do the same for the derivative under `build/cjt_reconstructor16/` at its pinned 6
-threads, in about 10 and 50 minutes. A whole `make signoff THREADS=8` took about 110 minutes with the derivative
+threads, in about 10 and 50 minutes. A whole `make signoff THREADS=8` took 102 minutes with the derivative
 beside release 1.0. The recorded runs used 8 threads for release 1.x and 6 for the derivative, at which results
 repeat exactly.
