@@ -82,6 +82,9 @@ Known limits of release 1.x, though no check fails on them:
 
 ![Routed layout, 16 lanes](doc/images/d16_final.png)
 
+Cells and macros of the derivative (second development pass, whose layout the run of 5e4180c repeated), drawn as
+above. The placed picture is `doc/images/d16_placed.png`.
+
 `cjt_reconstructor16` is release 1.1's design built with 16 term lanes, for the 16-lane bound of 6,400 cycles per
 full report. It has release 1.1's ports, registers, privileged writes, clocks, modes, port budgets, pin sides,
 keep-out, SRAMs and eight scan chains, and its ID register reads 0x434A5410. It is hardened as its own block with its
