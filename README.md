@@ -198,7 +198,8 @@ took 14.3):
   `signoff --early` on each placed database.
 - the model self-check, the regeneration of the cases, the lane bench over all 4,096 phases and the tree-carry proof.
 
-CI has no `../shared`, so signoff's `lock` check is not applicable there; the runs of record compare the lock.
+CI has no copy of the locked files beside its checkout, so signoff's `lock` check is not applicable there. The
+release run compared them.
 
 ## Hand-off views
 
