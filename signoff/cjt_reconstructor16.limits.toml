@@ -91,3 +91,9 @@ max = 16
 figure = "report_cycle_margin"
 value = "6400 - bench_report_cycles"
 min = 0
+
+# Outline fixed from the derivative's first synthesis: 45% utilization of cells and macros over the core less the
+# keep-out, core 1.4 to 1, giving a die of 194.076 x 139.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 27144
