@@ -55,7 +55,7 @@ d16: d16-src
 d16-signoff: d16
 	@mkdir -p $(D16_DIR)/signoff
 	@status=0; \
-	signoff run $(D16_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(D16_DIR)/signoff/run.log || status=1; \
+	signoff run $(D16_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee $(D16_DIR)/signoff/run.log || status=1; \
 	$(MAKE) --no-print-directory d16-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make d16-signoff: not signed off, see $(D16_DIR)/signoff/run.log and $(D16_DIR)/checks/logs"; fi; \
 	exit $$status

@@ -43,7 +43,7 @@ puts "flow: check_placement is clean"
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_dont_use [get_lib_cells */*_75t_SL]
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+repair_hold -hold_margin $route_hold_margin -max_buffer_percent 10
 unset_dont_use [get_lib_cells */*_75t_SL]
 set_dont_use_cells
 detailed_placement

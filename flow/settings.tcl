@@ -80,6 +80,8 @@ set gate_balance_tolerance 6.0
 # Flow-only margin on input hold in the repair stages, read by the func SDC; INPUT_HOLD_MARGIN overrides it.
 set repair_input_hold_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::env(INPUT_HOLD_MARGIN) : 20}]
 set route_hold_margin 8
+# Inputs whose trunk the hold repairs leave alone (see repair_hold in stage.tcl)
+set hold_free_ports {}
 set slow_corner SS
 set fast_corner FF
 set slvt_dont_use {DFF*_75t_SL SDF*_75t_SL ICG*_75t_SL TIE*_75t_SL}

@@ -17,11 +17,54 @@ proc repair_setup_and_hold {setup_margin hold_margin buffer_percent} {
   }
 
   set_dont_use $slvt_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+  repair_hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
   unset_dont_use $slvt_cells
   set_dont_use_cells
   puts [format "flow: after hold repair, setup %.1f ps at %s, hold %.1f ps at %s" \
     [sta::worst_slack -max -scene $slow_corner] $slow_corner [sta::worst_slack -min -scene $fast_corner] $fast_corner]
+}
+
+# Repair hold, leaving alone the trunks of the inputs that a level lists in hold_free_ports
+# repair_timing -hold weighs a buffer's setup cost by the load behind it with the most setup slack, so on an input
+# whose trunk feeds both a short branch and a setup-critical one it delays the whole trunk. With the port's net and
+# its port buffer's output held dont_touch, the repair puts the delay on the branches that need it. The list is
+# empty for release 1.0, whose commands stay as they were.
+proc repair_hold {args} {
+  set nets [hold_free_nets]
+  if {[llength $nets]} {
+    set_dont_touch $nets
+  }
+  repair_timing -hold {*}$args
+  if {[llength $nets]} {
+    unset_dont_touch $nets
+  }
+}
+
+# The port net and the port buffer's output net of each input in hold_free_ports; fail where either is missing
+proc hold_free_nets {} {
+  global hold_free_ports
+  set nets {}
+  foreach name $hold_free_ports {
+    set port [get_ports -quiet $name]
+    if {[llength $port] != 1 || [get_property $port direction] ne "input"} {
+      fail "hold_free_ports: $name is not an input port"
+    }
+    set port_net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+    set buffers {}
+    foreach pin [get_pins -quiet -of_objects $port_net] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      if {[get_property $pin direction] eq "input" && [[[$inst cell] liberty_cell] is_buffer]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $buffers] != 1} {
+      fail "hold_free_ports: $name drives [llength $buffers] buffers, not one port buffer"
+    }
+    set output [get_pins -of_objects [lindex $buffers 0] -filter "direction == output"]
+    lappend nets $port_net [get_nets -of_objects $output]
+  }
+  return $nets
 }
 
 # Report setup at the slow corner, hold at the fast corner and the clock trees
