@@ -17,20 +17,20 @@ cjt_reconstructor,timed_endpoints,25462
 cjt_reconstructor,wire_length_um,253148
 cjt_reconstructor16,bench_lanes,16
 cjt_reconstructor16,bench_report_cycles,5014
-cjt_reconstructor16,cell_area_um2,9561.55
+cjt_reconstructor16,cell_area_um2,9561.4
 cjt_reconstructor16,core_area_um2,25719.5
 cjt_reconstructor16,die_area_um2,27143.5
 cjt_reconstructor16,excepted_endpoints,160
 cjt_reconstructor16,exceptions,14
-cjt_reconstructor16,hold_slack_ns,0.003141
+cjt_reconstructor16,hold_slack_ns,0.003319
 cjt_reconstructor16,max_delays_ns,11
 cjt_reconstructor16,period_ns,1
-cjt_reconstructor16,power_mw,41.1278
+cjt_reconstructor16,power_mw,41.1213
 cjt_reconstructor16,report_cycle_margin,1386
-cjt_reconstructor16,setup_slack_ns,0.01456
+cjt_reconstructor16,setup_slack_ns,0.066856
 cjt_reconstructor16,synth_cells,64725
 cjt_reconstructor16,timed_endpoints,28436
-cjt_reconstructor16,wire_length_um,295213
+cjt_reconstructor16,wire_length_um,295045
 cjt_reconstructor_eco1,bench_lanes,12
 cjt_reconstructor_eco1,bench_report_cycles,7296
 cjt_reconstructor_eco1,cell_area_um2,8202.62

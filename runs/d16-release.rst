@@ -1,0 +1,177 @@
+Derivative: margins at their cause and the first release
+========================================================
+
+This record takes ``cjt_reconstructor16`` from its second pass (run of commit 5e4180c, :doc:`d16-first-pass`) to
+its first release. The derivative's locked limits now hold its outline as a goal: ``die_area_um2`` at most 27,144
+(194.076 x 139.860 um, 27,143.5 um2). The outline did not change.
+
+Setup at SS: the cause
+----------------------
+
+In the second pass every one of the 20 worst setup paths at SS started at ``precoder_ready`` and ended at a
+``u_normalizer.precoder_data`` register, at +14.6 to +18.9 ps. The worst path from a register was 56 ps better
+(+71.1 ps, ``u_unpacker.u_parser.walk_bits[29]``). The path, read from the extracted database of that pass at SS
+with the func SDC (one corner loaded, as in ``flow/final_timing.tcl``)::
+
+   Startpoint: precoder_ready (input port clocked by clk)
+   Endpoint: u_normalizer.precoder_data[0]_reg
+   Fanout    Cap   Slew  Delay   Time   Description
+                         500.0  874.9 ^ input external delay
+        1    8.9   34.3   14.6  889.5 ^ precoder_ready (in)
+        1    0.6   10.0   25.2  914.7 ^ hold8097/Y (BUFx2_ASAP7_75t_L)
+        4   10.7   43.3   38.3  953.0 ^ input2122/Y (BUFx4_ASAP7_75t_L)
+        2    6.9   48.0   48.7 1001.7 ^ hold8098/Y (BUFx2_ASAP7_75t_L)
+        3    2.6   49.8   31.8 1033.5 v _092107_/Y (NOR2x1_ASAP7_75t_L)
+        9    8.7   82.7   66.1 1099.6 v _092108_/Y (AO21x1_ASAP7_75t_L)
+       49   46.1   43.1   51.6 1151.2 v place1128/Y (BUFx10_ASAP7_75t_L)
+        1    0.8   18.9  115.2 1266.4 v _092326_/Y (AO21x1_ASAP7_75t_L)
+                   19.0    0.1 1266.5 v u_normalizer.precoder_data[0]_reg/D (SDFHx1_ASAP7_75t_L)
+                                 14.6   slack (MET)
+
+``precoder_ready`` enters at the east edge (194.0, 54.6 um). Its port buffer ``input2122`` sits beside the pin; the
+NOR2 that forms ``out_free = !output_valid | precoder_ready`` and the AO21 that makes the output register's load
+enable sit 42 um further west, at (148.8, 54.5 um), with the rest of the normalizer's control. The load enable
+(one BUFx10, 49 loads) drives 7 loads near the driver and 41 of the ``precoder_data`` input muxes, which sit beside
+the east pins that their registers drive, 33 to 41 um away; its farthest load takes 115 ps.
+
+What put the buffers there. Both hold buffers came from the hold repairs at global route. The NOR2 input also feeds
+the short paths into ``output_valid`` and ``precoder_last``, which at FF need about 47 ps of path: their capture
+clock arrives 31.7 ps after the mean arrival from which the port budget counts, plus 10 ps of uncertainty and 5 ps
+of hold time. Without buffers that path has about 53 ps, so sign-off would pass it by about 6 ps, but the repair
+stages add the flow's 20 ps input hold margin and the route margin of 8 ps. ``repair_timing -hold`` then puts a
+buffer on the driver of the path that is nearest the start and whose loads leave room in setup, and it weighs the
+room by the load with the most setup slack (OpenROAD's ``RepairHold``: the setup slacks of the chosen loads are
+merged by their maximum). The branch into ``precoder_last`` had that room, so the whole trunk was delayed, the
+setup-critical branch with it. Its journal only backs a buffer out where the design's worst setup slack falls below
+the setup margin given to the hold repair, which the flow left at 0. The stage logs of the second pass show the
+cost:
+
+- clock tree repair: setup +57.9 ps after the setup repair, +33.8 ps after the hold repair;
+- global route: +14.6 ps after the first hold repair, -5.7 ps after the second.
+
+The first pass had three buffers on the same trunk (``hold9098``, ``hold8275``, ``hold9099``, 70 ps at SS) and
+ended at +28.0 ps on the same paths.
+
+What the input hold margin is for. The 20 ps were set from release 1.0, whose inputs lost 16 to 19 ps of hold from
+global route to extraction (run of 2cf78ab). The derivative's inputs were measured the same way on the second pass:
+in a throwaway OpenROAD session the database after global route was read back with its routing guides
+(``read_guides``, ``estimate_parasitics -global_routing``) at FF without the margin, and each input's worst hold
+slack (``find_timing_paths -from`` the port) was compared with the same figure on the extracted final database.
+``precoder_ready`` went from +23.0 ps to +40.2 ps, and the report inputs gained 15 to 19 ps. The APB inputs lost up
+to 4.7 ps and the scan inputs up to 22.9 ps (``scan_in[5]``), so the margin stays for them.
+
+Fix
+---
+
+Two changes, both level settings, so that release 1.0's stages run the same commands as before:
+
+- ``hold_free_ports`` (``flow/settings.tcl``, empty for release 1.0; ``{precoder_ready}`` for the derivative). The
+  hold repairs of the clock tree repair, global route and ECO stages go through ``repair_hold`` in
+  ``flow/stage.tcl``, which holds the port's net and its port buffer's output net ``dont_touch`` while
+  ``repair_timing -hold`` runs. The repair then puts its delay on the branches that need it, behind the NOR2. The
+  procedure fails when a listed name is not an input port or does not drive exactly one port buffer, and was seen
+  to fail on ``precoder_data[0]`` (``hold_free_ports: precoder_data[0] is not an input port``).
+- The derivative's func SDC gives ``precoder_ready`` no flow margin on input hold in the repair stages (the other
+  inputs keep 20 ps), since extraction gave this input's hold 17 ps back in the second pass. The ECO stage repairs
+  hold on extracted parasitics in any case, and sign-off reads the SDC without any flow margin.
+
+The select net was left as it is: with the trunk free of hold buffers the path has room (below), and buffering the
+load enable by cluster would need a stage of its own to find a net that synthesis names anew in every run.
+
+Result
+------
+
+The development run repeated the derivative's flow from the clock tree repair with these changes (commit b011107,
+``make d16`` at 6 threads). Placement and the clock tree are those of the second pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup at SS, hold at FF)
+     - Second pass (5e4180c)
+     - This run (b011107)
+   * - clock tree repair: after setup repair, after hold repair
+     - +57.9, +33.8 ps
+     - +57.9, +57.9 ps
+   * - clock tree repair, legalized
+     - +36.2 ps, +8.7 ps
+     - +60.2 ps, +8.7 ps
+   * - global route: after first, after second hold repair
+     - +14.6, -5.7 ps
+     - +39.5, +41.2 ps
+   * - ECO stage, extracted, ``func``
+     - +14.56 ps, +3.14 ps
+     - +66.86 ps, +3.32 ps
+   * - ECO stage, extracted, ``shift``
+     - +716.25 ps, +3.14 ps
+     - +716.36 ps, +3.32 ps
+   * - hold buffers, standard cells in the netlist
+     - 1,482, 70,539
+     - 1,480, 70,537
+
+The ECO stage found nothing to repair in either mode. ``precoder_ready`` now reaches the NOR2 through its port
+buffer alone, and the one hold buffer of that input (``hold8919``, 12.7 ps at FF) sits behind the NOR2 on the branch
+into ``output_valid``. At FF the input's worst hold is +12.2 ps, into ``precoder_last``, a path without a buffer.
+Its setup at SS is now +67.4 ps (``precoder_data[35]``), and the design's worst setup path is again inside the
+unpacker, as in release 1.x::
+
+   Startpoint: u_unpacker.u_parser.state[2]_reg
+   Endpoint: u_unpacker.u_parser.walk_bits[29]_reg
+                                 66.9   slack (MET)
+
+   Startpoint: precoder_ready (input port clocked by clk)
+   Endpoint: u_normalizer.precoder_data[35]_reg
+                         500.0  874.7 v input external delay
+        1    8.8   29.2   13.2  887.9 v precoder_ready (in)
+        5   11.0   37.9   47.6  935.5 v input2122/Y (BUFx4_ASAP7_75t_L)
+       22   21.6  104.8   85.1 1020.7 v _092115_/Y (OA21x2_ASAP7_75t_L)
+       29   17.2   86.6   82.2 1102.8 v place1126/Y (BUFx2_ASAP7_75t_L)
+        1    1.2   21.9   81.3 1184.1 v _092207_/Y (OA211x2_ASAP7_75t_L)
+        1    0.6   16.7   27.3 1211.4 v _092208_/Y (AO21x1_ASAP7_75t_L)
+                   16.7    0.0 1211.5 v u_normalizer.precoder_data[35]_reg/D (SDFHx1_ASAP7_75t_L)
+                                 67.4   slack (MET)
+
+The load enable still reaches the east column through a long net (82 ps to the farthest OA211 here), but with
+67 ps of slack it no longer sets the design's margin.
+
+Release 1.0's commands did not change: its clock tree repair stage, rerun with the new ``flow/stage.tcl`` on its
+development database at 8 threads, wrote a ``5_2_cts_repair.odb`` identical byte for byte to that of the release
+run of 5e4180c.
+
+Hold at FF by class
+-------------------
+
+``scripts/hold_classes.tcl`` sorts every endpoint below 40 ps of hold at FF by the class of its worst path, on the
+extracted final database (``env FLOW_DIR=build/cjt_reconstructor16/flow
+LEVEL_SETTINGS=cjt_reconstructor16/settings.tcl MODE=func openroad -exit scripts/hold_classes.tcl``, and
+``MODE=shift``). The ``func`` figures of this run (``shift`` gives the same worst paths and counts within 2)::
+
+   class                     <40    <20    <10     <5   worst ps  worst path
+   input port                 56      3      0      0      12.23  precoder_ready -> u_normalizer.precoder_last_reg/D
+   output port                 0      0      0      0          -
+   SRAM input                498    205      6      1       3.32  u_basis_builder.table_write_enable[2]_reg/QN -> u_basis_builder.g_table[2].u_table.u_macro/wen_in
+   scan input               6746   4757     11      0       8.73  u_normalizer.beat[38]_reg/QN -> u_normalizer.beat[46]_reg/SI
+   register to register     2782   1083     26      0       7.03  u_datapath.lanes[2].term_lane.active_first[16]_reg/QN -> u_datapath.lanes[2].term_lane.theta_amp[2]_reg/D
+
+On the second pass the same script gave input ports +25.2 ps (``scan_in[3]``), SRAM inputs +3.14 ps on the same
+pin, scan inputs +8.69 ps on the same hop and registers +7.20 ps.
+
+What limits each class:
+
+- SRAM inputs. The SRAM views ask 50 ps of hold at every corner, and the write clock of each basis table passes its
+  own clock gate (``u_write_gate``, an ICGx4) and arrives 21.7 ps after the clock of ``table_write_enable``, which
+  comes through the basis builder's gate. The repairs at global route leave 8 ps, and routing and extraction take
+  about 5 of them. The pin carries two hold buffers. The 50 ps hold figure sets this class, so 498 SRAM pins lie below
+  40 ps.
+- Registers. The worst pairs cross between two clock gates of one lane (``active_gate`` to ``theta_gate`` here,
+  ``lookup_gate`` to ``sign_gate`` in the second pass) with one gate or none between the flip-flops. Their clocks
+  arrive 40 ps apart at FF here (22 ps in the second pass), of which reconvergence gives back 16 ps. The gate
+  balance stage holds each gated group within 6 ps of the ungated mean at SS, not at FF.
+- Scan inputs. A hop from ``QN`` straight to ``SI`` between two leaves of the readout gate, whose clocks arrive 32 ps
+  apart; the hop has no buffer, and its 8.7 ps lie above the repair margin.
+- Input ports. The input budgets count from the mean clock arrival, so every input keeps at least the repair
+  margin. ``precoder_ready`` is the worst now that its branches carry the repair (+12.2 ps).
+
+No class had a cause that a flow change could remove without a cost elsewhere. The SRAM class would need a smaller
+hold figure in the SRAM view or the write gate moved onto the enable's clock branch, which changes release 1.1's RTL
+structure, so it was left as it is. The final hold at FF is +3.32 ps, against +3.14 ps in the second pass.
