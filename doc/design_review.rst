@@ -14,8 +14,9 @@ synchronizers, buffer and queue release, event crossings), made by working cases
 Rows E1 to E4 come from the review of release 1.1, the refusal of unprivileged writes made as an ECO on the
 database of release 1.0 (Specification, section Release 1.1). Their status is that of the release run of commit
 6a40c7f, which repeated the ECO development run of commit f9361de. Rows D1 to D6 come from the review of the 16-lane
-derivative ``cjt_reconstructor16`` (Specification, section Derivative with 16 lanes). Their status is that of the
-clean-clone run of commit 5e4180c, which repeated the derivative's second development pass.
+derivative ``cjt_reconstructor16`` (Specification, section Derivative with 16 lanes), and row D7 from its closure
+for release. Their status is that of the release run of commit 481eef1, which repeated the derivative's
+development run of commit b011107.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,7 @@ clean-clone run of commit 5e4180c, which repeated the derivative's second develo
      - The derivative's ``shift`` SDC holds ``scan_enable`` at the ``SE`` pins of the scan flip-flops, and its
        flow's ECO stage reads it as sign-off does. Release 1.0 keeps its own SDC so that it rebuilds exactly
      - ``shift`` hold at FF in the derivative's ECO stage and in its sign-off
-     - passes: ``shift`` hold +3.1 ps at FF in the ECO stage and in sign-off, with every flip-flop clocked. The
+     - passes: ``shift`` hold +3.3 ps at FF in the ECO stage and in sign-off, with every flip-flop clocked. The
        port took a buffer, since it now switches in ``shift``
    * - D4
      - The block is one design, and sweeps are out of scope. A second hardening of the same RTL could read as a
@@ -270,4 +271,18 @@ clean-clone run of commit 5e4180c, which repeated the derivative's second develo
      - minor
      - The ceiling stays at 102,000, twice the planned 51,000 cells, which were drawn for 16 lanes
      - signoff ``size`` on the derivative
-     - passes: 70,539 placed cells against 102,000 (64,725 synthesized)
+     - passes: 70,537 placed cells against 102,000 (64,725 synthesized)
+   * - D7
+     - The flow's hold repairs put two buffers (74 ps at SS) on ``precoder_ready`` ahead of the NOR2 that feeds both
+       the short ``output_valid`` and ``precoder_last`` paths and the output registers' load enable of 49 loads.
+       ``repair_timing -hold`` weighs a buffer's setup cost by the load with the most setup slack, so the
+       setup-critical branch was delayed with the rest, and setup fell to +14.6 ps at SS.
+     - moderate
+     - The derivative's settings list ``precoder_ready`` in ``hold_free_ports``: the hold repairs hold its port net
+       and port buffer output ``dont_touch`` and put the delay on the short branches. Its func SDC gives the input
+       no flow margin on hold, since extraction gave its hold 17 ps back. Release 1.0's list is empty
+     - Setup and hold of the derivative in its flow stages and in sign-off, and the clock tree repair stage of
+       release 1.0, which must rebuild exactly
+     - passes: setup +66.9 ps at SS and hold +3.3 ps at FF, no hold buffer on the trunk (run record Derivative:
+       margins at their cause and the first release). Release 1.0's clock tree repair database was identical byte
+       for byte, and release 1.1's ``frozen`` passes

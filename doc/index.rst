@@ -16,3 +16,4 @@ for a SoC that needs a full report within 6,400 cycles.
    design_review
    release
    release-1.1
+   release-16

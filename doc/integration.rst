@@ -59,8 +59,13 @@ A SoC that needs a full report within 6,400 cycles uses the derivative ``cjt_rec
 ``cjt_reconstructor``. It is the block of release 1.1 with 16 term lanes (Specification, section Derivative with 16
 lanes). Its ports, port budgets, clocks, resets, modes, registers and privileged writes are those of release 1.1,
 and its ID register reads 0x434A5410 in place of 0x434A540C, so software can tell the two apart. The figures in the
-rest of this guide are those of release 1.1 and do not apply to the derivative, whose own figures come from its
-sign-off run.
+rest of this guide are those of release 1.1 and do not apply to the derivative. Its own figures are given in this
+section.
+
+Every figure of this section comes from the derivative's release run, ``make signoff THREADS=8 RELEASE=1`` from a
+clean clone of commit 481eef1 (cjt_reconstructor16 release 1.0), and equals that of the development run in
+``build/cjt_reconstructor16`` at commit b011107. Each figure also names the file that gives it, under
+``build/cjt_reconstructor16`` unless the path says otherwise.
 
 ``make d16`` builds the derivative's views in ``build/cjt_reconstructor16/views`` with the names below, and
 ``make d16-signoff`` signs it off. A SoC library must never hold two different hard macros of one name, so every
@@ -85,12 +90,402 @@ view of the derivative carries its own name. Keep these names when you install t
    * - Scan chain order
      - ``cjt_reconstructor16_scan_chains.txt``
 
-The derivative is 194.076 x 139.860 um, with its core of 189.756 x 135.540 um starting at (2.16, 2.16) um. Its pins
-lie on the same edges and layers as those of release 1.1, in the regions of the Specification, section Macros and
-pins of the derivative. The 18 x 18 um keep-out for the monitor is again in the northeast corner, from
-(176.076, 121.860) to (194.076, 139.860) um in R0. It has eight scan chains, seven on ``clk`` and one on
-``apb_pclk``, and its ``shift`` SDC holds ``scan_enable`` at the scan flip-flops' ``SE`` pins, as release 1.1's does
-(see `Scan`_).
+The views are made by the scripts of release 1.x, so `Hand-off views`_ describes their contents. Use them as you use
+those of release 1.1.
+
+Differences from release 1.1
+----------------------------
+
+The table lists what you see differently at the boundary of the derivative. The sections below give each figure
+with its source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - ``cjt_reconstructor16``
+   * - Die
+     - 183.114 x 132.030 um
+     - 194.076 x 139.860 um
+   * - Keep-out in R0
+     - (165.114, 114.030) to (183.114, 132.030) um
+     - (176.076, 121.860) to (194.076, 139.860) um
+   * - Abstract over the keep-out
+     - The upper edge of one M8 VDD strap
+     - Nothing
+   * - M9 straps of each rail, strap ends fed
+     - 17, 32
+     - 18, 34
+   * - Flip-flops, clock gates
+     - 6,088, 106
+     - 6,807, 130
+   * - Scan chains on ``clk``
+     - 853 flip-flops in chains 0 to 5, 847 in chain 6, every ``scan_out`` inverted
+     - 955 flip-flops in chains 0 to 5, 954 in chain 6, ``scan_out[6]`` not inverted
+   * - Cycles per full report
+     - 7,296
+     - 5,014
+   * - ``clk`` insertion delay at SS, late
+     - 367.2 ps
+     - 375.9 ps
+   * - Hold at FF inside the block, at ``precoder_ready``
+     - +5.0 ps, 37.7 ps
+     - +3.3 ps, 13.1 ps
+   * - Workload power at TT (ESTIMATE)
+     - 37.31 mW
+     - 41.89 mW
+   * - Block's IR drop with the strap ends fed (ESTIMATE)
+     - 2.23%, 0.77% left to the SoC grid
+     - 2.59%, 0.41% left to the SoC grid
+   * - Drivers without parasitics in the SPEF
+     - 566
+     - 624
+
+Placement of the derivative
+---------------------------
+
+The derivative is 194.076 x 139.860 um, with its core of 189.756 x 135.540 um starting at (2.16, 2.16) um
+(``SIZE`` of ``cjt_reconstructor16.lef``, and ``checks/logs/outline.log``). Its pins lie on the same edges and
+layers as those of release 1.1, in the regions of the Specification, section Macros and pins of the derivative. The
+pin placer puts each pin near the logic that it serves, so the pins cover only part of a region. The last column
+gives the span of the pin centers in the LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 8 8 22 22
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Region
+     - Pins in the LEF
+   * - West
+     - Report input (``report_*``)
+     - 68
+     - M4
+     - y = 37.76 to 101.68 um
+     - y = 89.53 to 101.63 um
+   * - East
+     - Precoder output (``precoder_*``), none beside the keep-out
+     - 67
+     - M4
+     - y = 0 to 119.86 um
+     - y = 44.32 to 119.10 um
+   * - South
+     - APB, ``apb_irq``, scan, ``clk`` and ``rst_n``
+     - 111
+     - M5
+     - The whole edge
+     - x = 0.73 to 193.31 um
+
+The north edge has no pins. Place an instance in R0, MX, MY or R180, as for release 1.x.
+
+The 18 x 18 um keep-out for the monitor is again in the northeast corner, from (176.076, 121.860) to
+(194.076, 139.860) um in R0. The derivative draws no supply wiring there, so its abstract obstructs nothing over the
+keep-out (header of ``cjt_reconstructor16.lef``, and ``make check-abstract`` in
+``flow/logs/check_abstract.log``). The M9 straps in the columns of the keep-out (VDD at x = 178.16 and 188.96 um,
+VSS at x = 176.16 and 186.96 um) end at y = 120.86 um, 1 um below it, and can be fed from the south only.
+
+Port budgets and clock latency of the derivative
+------------------------------------------------
+
+The derivative's SDCs give every port the outside budget of release 1.1, from the clock edge at the port register
+nearest the mean clock arrival, as in `Port budgets and clock latency`_. The drivers and loads of the SDC are also
+those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 16 15 15
+
+   * - Interface
+     - Clock
+     - Outside budget
+     - Setup slack at SS
+     - Hold slack at SS
+     - Hold slack at FF
+   * - Report input
+     - ``clk``
+     - 400 ps
+     - 206.9 ps
+     - 80.7 ps
+     - 31.1 ps
+   * - ``report_ready``
+     - ``clk``
+     - 400 ps
+     - 192.4 ps
+     - 135.9 ps
+     - 66.4 ps
+   * - Precoder output
+     - ``clk``
+     - 500 ps
+     - 105.9 ps
+     - 99.2 ps
+     - 48.6 ps
+   * - ``precoder_ready``
+     - ``clk``
+     - 500 ps
+     - 66.0 ps
+     - 42.7 ps
+     - 13.1 ps
+   * - APB inputs
+     - ``apb_pclk``
+     - 5 ns
+     - 4,476.2 ps
+     - 67.7 ps
+     - 30.3 ps
+   * - APB outputs
+     - ``apb_pclk``
+     - 5 ns
+     - 4,652.6 ps
+     - 96.2 ps
+     - 46.2 ps
+
+The slacks are the block's own, from ``views/reports/port_budgets_SS.txt`` and ``port_budgets_FF.txt``.
+``precoder_ready`` has less hold at FF than in release 1.1 (37.7 ps). Its paths into ``precoder_data`` are among the
+worst setup paths, so the derivative's hold repairs leave the input's trunk free of hold buffers and delay only the
+short branches behind it (run record Derivative: margins at their cause and the first release). Its worst hold path
+ends at ``u_normalizer.precoder_last_reg``. The SDC takes the minimum delay outside as 0, so any skew of your clocks
+between the weight loader and the block comes off this figure first.
+
+For the 156 port registers of ``clk``, the spread around the mean clock arrival was measured as follows. The 48
+port registers of ``apb_pclk`` lie within 1.8 ps of their mean in every source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Source
+     - SS
+     - FF
+   * - ``views/reports/port_budgets_CORNER.txt``, from the hand-off netlist, SPEF and SDC
+     - -14.8 to +9.7 ps
+     - -7.6 to +7.5 ps
+   * - ``scripts/clock_tree.tcl`` on the final database (``checks/logs/clock_tree_CORNER.log``)
+     - -14.8 to +9.7 ps
+     - -7.6 to +7.5 ps
+   * - Sign-off's ``clocks`` check (``port_skew``), the farthest register only
+     - 12.4 ps
+     - 7.4 ps
+
+Allow for 14.8 ps at SS and 7.6 ps at FF. Model the block's clock pins with the insertion delay below, the mean
+clock arrival over the flip-flops of each clock with the SDC's 5% derate (``port_budgets_CORNER.txt``). The timing
+models already carry it in their arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - SS, late / early
+     - TT, late / early
+     - FF, late / early
+   * - ``clk``
+     - 375.9 / 327.4 ps
+     - 279.9 / 244.3 ps
+     - 225.0 / 196.9 ps
+   * - ``apb_pclk``
+     - 92.9 / 78.2 ps
+     - 67.7 / 57.5 ps
+     - 53.5 / 45.6 ps
+
+The clock latency as signoff defines it, the mean over the flip-flops of the point midway between the early and the
+late arrival, is 351.7 ps for ``clk`` and 85.5 ps for ``apb_pclk`` at SS, and 211.0 ps and 49.6 ps at FF
+(``checks/logs/clock_tree_SS.log`` and ``clock_tree_FF.log``). Signoff's ``clock_latency_ns`` at SS equals the
+``clk`` figure. The same check read a ``clk`` skew of 30.8 ps at SS and 21.5 ps at FF.
+
+The block's own timing is summarized below (first lines of ``views/reports/timing_MODE_CORNER.txt``). Every report
+has 0 unconstrained endpoints, and every one of the 6,815 register clock pins receives its active edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 32 32
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+   * - ``func``
+     - SS
+     - +66.0 ps
+     - +29.2 ps
+   * - ``func``
+     - TT
+     - +171.9 ps
+     - +15.9 ps
+   * - ``func``
+     - FF
+     - +219.6 ps
+     - +3.3 ps
+   * - ``shift``
+     - SS
+     - +716.4 ps
+     - +29.2 ps
+   * - ``shift``
+     - TT
+     - +800.4 ps
+     - +15.9 ps
+   * - ``shift``
+     - FF
+     - +847.4 ps
+     - +3.3 ps
+
+The worst setup path in ``func`` runs from ``precoder_ready`` into ``u_normalizer.precoder_data[35]_reg``, followed
+at +66.9 ps by ``u_unpacker.u_parser.walk_bits[29]_reg``. The worst hold path at FF ends at the write enable of
+basis table 2 (``u_basis_builder.g_table[2].u_table.u_macro``, ESTIMATE), and at SS inside lane 14. In ``shift``
+the worst setup path is the bounded crossing into ``u_apb_regs.u_event_crossing.u_handshake.u_request_sync``.
+Sign-off (``build/signoff/cjt_reconstructor16/report.json``) gave setup slacks of +66.9 ps at SS, +172.7 ps at TT
+and +218.1 ps at FF in ``func``, hold slacks of +29.2 ps, +15.9 ps and +3.3 ps, and in ``shift`` setup slacks of
++716.4 ps at SS and +847.4 ps at FF. It picks the reference register of the port delays in its own session, so its
+slack on the ``precoder_ready`` paths differs from the reports by about 1 ps.
+
+The SPEF leaves 624 drivers without parasitics (the first lines of each timing report). They are 540 dummy loads of
+the clock trees, 20 unread input ports and 64 basis-table read-data bits that nothing reads, and none of them drives
+a wire.
+
+Flat timing of the derivative
+-----------------------------
+
+``make d16-checks`` runs ``make flat-parent`` on the derivative's views. It gave the following hold slacks at FF
+(``checks/flat/logs/flat_parent_func.log``). The ``shift`` mode gave the same figures in every class
+(``flat_parent_shift.log``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Hold at FF (ps)
+     - Parent
+     - Block
+     - Change
+   * - Register to register
+     - 7.0
+     - 7.0
+     - -0.0
+   * - Input port to register
+     - 12.3
+     - 13.1
+     - -0.8
+   * - Register to output port
+     - 46.2
+     - 46.2
+     - +0.0
+   * - Scan input (SI)
+     - 8.7
+     - 8.7
+     - -0.0
+   * - SRAM inputs (ESTIMATE)
+     - 3.3
+     - 3.3
+     - -0.0
+   * - Clock gate enable
+     - 54.3
+     - 54.3
+     - +0.0
+
+No class reads below 0 in the parent, and the worst hold in the parent is the block's own +3.3 ps. As in release
+1.x, only the input paths lose more than 0.1 ps, here 0.8 ps on the path from ``precoder_ready`` into
+``u_normalizer.precoder_last_reg``. A clock tree of yours above the two ``clk`` pins adds to this loss, so the
+13.1 ps of ``precoder_ready`` is the input hold to watch.
+
+Power of the derivative
+-----------------------
+
+The supply pins are 18 M9 straps for each of VDD and VSS, 1.6 um wide at a 10.8 um pitch and 0.4 um apart, as in
+release 1.x. Connect your grid to their north and south ends at least. The workload power comes from the same
+gate-level simulation of ``+test=workload`` as in release 1.x, over one full report in steady state, which takes
+5,014 cycles with 16 lanes (``views/reports/power_TT.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power at TT
+   * - SRAM, from the Liberty views (ESTIMATE)
+     - 9.57 mW
+   * - SRAM, the specification's assumed 1.5 mW for each of 8 macros (ESTIMATE)
+     - 12.00 mW
+   * - Clock network
+     - 6.28 mW
+   * - Logic, flip-flops and gates
+     - 13.95 mW
+   * - Leakage of the standard cells
+     - 0.09 mW
+   * - Total (ESTIMATE)
+     - 41.89 mW
+
+At that total, with each rail fed only at the 34 ends of its M9 straps, the block's worst static drop is as follows
+(``views/reports/ir_drop_TT.txt`` and ``flow/logs/views_power.log``, an ESTIMATE). The drops of the block and of the
+SoC grid add, and together they must stay within 3% on each rail. Your grid must hold its drop up to the strap ends
+to the share that is left, which is smaller than for release 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Rail
+     - Block's worst drop at TT
+     - Left to the SoC grid
+   * - VDD
+     - 16.9 mV, 2.41% of 0.7 V
+     - 0.59%, 4.1 mV
+   * - VSS
+     - 18.1 mV, 2.59% of 0.7 V
+     - 0.41%, 2.9 mV
+
+Sign-off gives a second estimate of each (``build/signoff/cjt_reconstructor16/report.json``). Its power check gave
+41.12 mW from its own run of ``+test=workload``, averaged over that run's 21,483 ns (``workload_ns``) rather than
+over one report in steady state, with 21.01 mW in the SRAMs. Its IR check holds each M9 strap at the supply along
+its whole length and gave a worst drop of 0.95% (6.64 mV on VSS, at ``u_normalizer.buffers[1]``) and 0.87% on VDD.
+Size your grid from the table above, which assumes only the strap ends.
+
+Scan of the derivative
+----------------------
+
+The derivative has eight scan chains, seven on ``clk`` and one on ``apb_pclk``, shifted as in `Scan`_. The lengths
+are those of ``views/cjt_reconstructor16_scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20 20 14 18
+
+   * - Chain
+     - Shift clock
+     - Scan in
+     - Scan out
+     - Flip-flops
+     - ``scan_out``
+   * - 0 to 5
+     - ``clk``
+     - ``scan_in[5:0]``
+     - ``scan_out[5:0]``
+     - 955 each
+     - inverted
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 954
+     - not inverted
+   * - 7
+     - ``apb_pclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 123
+     - inverted
+
+Chain 6 has an even length, so it returns its input at ``scan_out[6]`` without inversion. Set your tester's
+expected values for that chain accordingly. The project's scan shift simulation passed through all eight chains of
+the final netlist (``checks/logs/scan_shift.log``).
+
+The derivative's ``shift`` SDC holds ``scan_enable`` at 1 on the ``SE`` pins of its 6,807 scan flip-flops and times
+the port into the ``SE`` pins of the 130 clock gates, as release 1.1's does. The ``shift`` model at SS gives
+``scan_enable`` a setup arc of 1,698.7 ps to ``clk`` (``cjt_reconstructor16_shift_SS.lib``). Unlike release 1.x,
+``scan_enable`` has a port buffer of its own.
+
 
 Hand-off views
 ==============

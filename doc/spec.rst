@@ -1629,7 +1629,8 @@ its own values. Scripts and checks that name the top take it from these settings
 ``make signoff`` runs ``make d16-signoff`` beside release 1.0 and release 1.1's ECO. The derivative's configuration
 includes its locked limits in ``signoff/cjt_reconstructor16.limits.toml``. These hold the clocks, modes, port
 budgets, IR drop and layers of release 1.x, exactly 16 lanes, at most 6,400 cycles for a full report in the
-sustained run and at most 102,000 cells. The limits have no die-area goal yet.
+sustained run and at most 102,000 cells. Since the outline below was fixed, they also hold it as a goal: a die area
+of at most 27,144 um\ :sup:`2`.
 
 Size of the derivative
 ----------------------
@@ -1816,10 +1817,13 @@ Layout of the derivative
 The derivative is laid out by release 1.x's stage scripts with its own settings. Placed setup at SS was +95.7 ps,
 with every lane, tree and accumulator endpoint above +200 ps, so the plan's pressure points (quadrant sums with four
 terms, the longer lane-to-tree wires and the phase word's fan-out to 16 lanes) needed no change to the floorplan,
-the flow or the tree. The derivative's ``func`` SDC is release 1.x's. Its ``shift`` SDC leaves the ``scan_enable``
-port free, so the port switches in ``shift``, and the resize stage gives it a port buffer (``buffered_case_ports``
-in the derivative's settings). The figures below come from the clean-clone run of commit 5e4180c, which repeated
-the derivative's second development pass exactly.
+the flow or the tree. The derivative's ``func`` SDC is release 1.x's, except that the flow's repair stages give
+``precoder_ready`` no margin on input hold. Its ``shift`` SDC leaves the ``scan_enable`` port free, so the port
+switches in ``shift``, and the resize stage gives it a port buffer (``buffered_case_ports`` in the derivative's
+settings). ``precoder_ready`` feeds both the short paths into ``output_valid`` and ``precoder_last`` and the output
+registers' load enable, which sets the worst setup paths. The hold repairs therefore leave the input's port net and
+port buffer output alone (``hold_free_ports``) and delay only the short branches. The figures below come from the
+release run of commit 481eef1, which repeated the derivative's development run of commit b011107 exactly.
 
 .. list-table::
    :header-rows: 1
@@ -1832,20 +1836,20 @@ the derivative's second development pass exactly.
    * - Placed cells after detailed placement
      - 67,414
    * - Placed cells after the clock tree and its repair
-     - 70,496
+     - 70,494
    * - Placed cells, final (signoff's count)
-     - 70,539, with 1,482 hold buffers
+     - 70,537, with 1,480 hold buffers
    * - Clock gates, balance buffers, gates upsized
      - 130, 30, 146
    * - ``clk`` skew at SS and FF (``scripts/clock_tree.tcl``)
-     - 31.2 ps and 22.0 ps, against 50 and 30
+     - 30.8 ps and 21.5 ps, against 50 and 30
    * - Setup at SS, hold at FF, ``func`` and ``shift``
-     - +14.6 ps, +3.1 ps
+     - +66.9 ps, +3.3 ps
    * - Utilization, routed
      - 46.9%
 
-The run records Derivative: first synthesis, outline and placement and Derivative: first full pass give each stage
-and the changes between the passes.
+The run records Derivative: first synthesis, outline and placement, Derivative: first full pass and Derivative:
+margins at their cause and the first release give each stage and the changes between the passes.
 
 Verification of the derivative
 ------------------------------

@@ -175,3 +175,59 @@ What limits each class:
 No class had a cause that a flow change could remove without a cost elsewhere. The SRAM class would need a smaller
 hold figure in the SRAM view or the write gate moved onto the enable's clock branch, which changes release 1.1's RTL
 structure, so it was left as it is. The final hold at FF is +3.32 ps, against +3.14 ps in the second pass.
+
+Record and release bars
+-----------------------
+
+``make d16-signoff`` now passes ``--release`` to the derivative when make is given ``RELEASE=1``, as release 1.0's
+and release 1.1's rules do. The first attempt to rewrite the derivative's rows, ``make d16-signoff
+SIGNOFF_ARGS=--record RELEASE=1``, was refused before any check ran::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``make d16-signoff SIGNOFF_ARGS=--record`` on the development run then gave SIGNOFF PASS with 28 checks passed
+(``goals`` among them, with the die area of 27,143.5 um\ :sup:`2` against 27,144) and wrote 16 figures into
+``runs/signoff.csv`` (commit 481eef1). Five changed: setup slack 0.01456 to 0.066856 ns, hold slack 0.003141 to
+0.003319 ns, cell area 9,561.55 to 9,561.40 um\ :sup:`2`, power 41.1278 to 41.1213 mW and wire length 295,213 to
+295,045 um. Every project check passed on the same database: the scan shift simulation through all eight chains,
+the four-state simulation, the SLVT share (0%), the outline (47.35% over the free core), the clock tree (``clk``
+skew 30.8 ps at SS and 21.5 ps at FF), throughput (16 lanes, 5,014 cycles), the abstract's keep-out, and the flat
+parent of two instances at FF (worst hold 3.3 ps in ``func`` and ``shift``, as in the block alone).
+
+DRC sample
+----------
+
+signoff's ``drc`` check runs the deck on a draw of the die's 10 um windows: 56 of the derivative's 280. Ten further
+draws were run on the development layout (``signoff run signoff/cjt_reconstructor16.toml --only drc --seed N
+--out build/signoff/d16-drc-seedN``, N = 1 to 10). Each passed with no marker outside the 19 rules that stock
+blocks also break (37,241 to 40,300 such markers a draw). ``scripts/drc_windows.py`` places every drawn window on
+the die by the gate shapes in its file and counts them::
+
+   drc_windows: build/signoff/cjt_reconstructor16: 56 windows, 56 not judged before, 56 judged so far
+   drc_windows: build/signoff/d16-drc-seed1: 56 windows, 37 not judged before, 93 judged so far
+   ...
+   drc_windows: build/signoff/d16-drc-seed10: 56 windows, 1 not judged before, 188 judged so far
+   drc_windows: map of the die, north up, '#' judged and '.' never judged, 10 um squares
+     ...............#....
+     ...###.....#.##.....
+     ..#######..#.#######
+     .######.#..#.#######
+     ################.##.
+     .###############....
+     ..##############..#.
+     ################..##
+     .###############.###
+     ################..##
+     .#.###########.#.##.
+     .##########.####.##.
+     .#########....##.##.
+     .##...##.......#....
+   drc_windows: 188 of 280 windows judged in 11 draws, 92 never judged
+
+The draw weights each window by its signal wires, so later draws add few new windows. The 92 never judged lie in
+the north row of basis tables, over the east column of subband buffers and the keep-out, and along the west and
+south edges. The script was seen to fail when given release 1.0's die for the derivative's draw (``the report
+counts 280 windows, the die 266``).
+
+Running four draws at once oversubscribed the machine (each draw runs its windows in parallel), which slowed but
+did not change the release run beside them.

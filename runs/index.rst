@@ -265,6 +265,53 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged
      - 59,488 (1.0), 59,549 (1.1), 70,539 (derivative)
 
+   * - derivative, hold repairs off ``precoder_ready``'s trunk, from the clock tree repair (:doc:`d16-release`)
+     - b011107
+     - GDS, ECO stage, views
+     - +66.86 (+41.2 at global route)
+     - 0
+     - +3.32 at FF
+     - 0
+     - 0 router violations
+     - 70,537 placed cells
+   * - release 1.0's clock tree repair stage with the new stage script (:doc:`d16-release`)
+     - b011107
+     - ``5_2_cts_repair.odb``, identical byte for byte to the release run of 5e4180c
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - derivative, ``make d16-signoff SIGNOFF_ARGS=--record RELEASE=1`` (:doc:`d16-release`)
+     - b011107
+     - refused by signoff before any check: ``SIGNOFF ERROR: CI and releases compare figures with the record;
+       write it in a run of your own``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - derivative, ``make d16-signoff SIGNOFF_ARGS=--record`` (:doc:`d16-release`)
+     - b011107
+     - full signoff, SIGNOFF PASS with ``goals`` (die area) passing and 16 figures recorded; project checks pass
+     - +66.86
+     - 0
+     - +3.32 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged (56 of 280 windows)
+     - 70,537 placed cells
+   * - derivative, ``signoff --only drc --seed N``, N = 1 to 10 (:doc:`d16-release`)
+     - b011107
+     - DRC on further draws of windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 DRC markers judged in every draw
+     - \-
+
 .. toctree::
    :hidden:
 
@@ -286,3 +333,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    d16-placement
    d16-function
    d16-first-pass
+   d16-release

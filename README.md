@@ -15,16 +15,15 @@ northeast corner. Wires are not drawn.
 ## Status
 
 **Release 1.1, SIGNOFF PASS, unchanged.** Releases 1.0 and 1.1 keep their RTL, benches, constraints, settings and
-stage behaviour. This work added the derivative beside them, so the make rules, the shift SDC (its port budgets
-now sit in `constraints/cjt_reconstructor_shift_ports.sdc`, read by both levels) and the project's check scripts
-changed, and the release run was repeated. `make signoff THREADS=8 RELEASE=1` from a clean clone of commit 5e4180c
-(exit 0 in 102 minutes) rebuilt release 1.0 from synthesis to GDS and views and signed it off under the release bars
-(SIGNOFF PASS, 29 checks passed, `lock` and `record` among them), then made release 1.1's ECO on its database and
-signed that off (SIGNOFF PASS, 30 checks passed, `frozen`, `goals` and `record` among them). The project's checks
-passed on both. The figures below equal those of release 1.1's own release run of commit 6a40c7f, and a clean clone
-of commit 2cb8356 (`make signoff THREADS=8`) gave the same. Later commits than 5e4180c change documents, records and
-one make function, which copies and patches the sources of release 1.1 and of the derivative (commit 5543f86); CI
-ran it on commit 4dcb686.
+stage behaviour. The work on the derivative changed shared make rules, check scripts and one stage procedure: the
+hold repairs now run through `repair_hold` in `flow/stage.tcl`, which leaves alone the inputs that a level lists in
+`hold_free_ports`, a list that is empty for release 1.0. `make signoff THREADS=8 RELEASE=1` from a clean clone of
+commit 481eef1 (exit 0 in RELEASEMINUTES minutes) rebuilt release 1.0 from synthesis to GDS and views and signed it off
+under the release bars (SIGNOFF PASS, 29 checks passed, `lock` and `record` among them), then made release 1.1's
+ECO on its database and signed that off (SIGNOFF PASS, 30 checks passed, `frozen`, `goals` and `record` among them,
+so release 1.0's database rebuilt exactly). The project's checks passed on both. The figures below equal those of
+release 1.1's own release run of commit 6a40c7f and of the run of 5e4180c. Later commits than 481eef1 change
+documents and records only.
 
 Release 1.1 refuses APB writes with `apb_pprot[0]` = 0 (`apb_pslverr` = 1, no effect) and is otherwise release 1.0.
 It is made as an ECO on release 1.0's final database: the RTL and bench changes are patches in `eco/`, and
@@ -82,8 +81,8 @@ Known limits of release 1.x, though no check fails on them:
 
 ![Routed layout, 16 lanes](doc/images/d16_final.png)
 
-Cells and macros of the derivative (second development pass, whose layout the run of 5e4180c repeated), drawn as
-above. The placed picture is `doc/images/d16_placed.png`.
+Cells and macros of the derivative's release 1.0 (release run of commit 481eef1), drawn as above. The placed
+picture is `doc/images/d16_placed.png`.
 
 `cjt_reconstructor16` is release 1.1's design built with 16 term lanes, for the 16-lane bound of 6,400 cycles per
 full report. It has release 1.1's ports, registers, privileged writes, clocks, modes, port budgets, pin sides,
@@ -91,40 +90,41 @@ keep-out, SRAMs and eight scan chains, and its ID register reads 0x434A5410. It 
 own outline, settings, sign-off configuration, locked limits and views, all named `cjt_reconstructor16`. Its
 sources are made in `build/cjt_reconstructor16/src` from the locked RTL and benches, release 1.1's patches and the
 derivative's own patches in `cjt_reconstructor16/`. The specification's section Derivative with 16 lanes derives
-its outline (3,514 sites by 502 rows, a die of 194.076 x 139.860 um) from its first synthesis, and the outline is
-fixed in `cjt_reconstructor16/settings.tcl`.
+its outline (3,514 sites by 502 rows, a die of 194.076 x 139.860 um) from its first synthesis. The outline is fixed
+in `cjt_reconstructor16/settings.tcl`, and its locked limits hold it as a die-area goal.
 
-**Stage: first full pass, SIGNOFF PASS.** In the clean-clone run of commit 5e4180c, `make signoff` took the
-derivative (at 6 threads, beside release 1.0) to GDS and every view and ran `signoff/cjt_reconstructor16.toml` in
-both modes at SS, TT and FF: SIGNOFF PASS with 29 checks passed, `record` among them, and every project check passed.
-Its outline has not yet joined its locked limits as a die-area goal, and no release of the derivative has been
-made, so `make signoff RELEASE=1` does not hold it to the release bars. `signoff/pending` does not exist, since
-nothing is open.
+**Stage: release 1.0 of the derivative, SIGNOFF PASS under the release bars.** In the release run of commit
+481eef1 (`make signoff THREADS=8 RELEASE=1` from a clean clone, with the locked files beside it), the
+derivative was built at 6 threads from its sources to GDS and every view, beside release 1.0, and
+`signoff/cjt_reconstructor16.toml` ran with `--release`: SIGNOFF PASS with RELEASECHECKS checks passed, `goals` (the
+die area) and `record` among them, and every project check passed. Nothing is open, and `signoff/pending` does not
+exist. The release note (doc/release-16) lists the views and what was and was not run.
 
-| Target | Limit | `cjt_reconstructor16` |
+| Target | Limit | `cjt_reconstructor16` release 1.0 |
 |---|---|---|
 | Lanes | exactly 16 | 16 |
 | Cycles per full report, sustained | 6,400 | 5,014 |
-| Placed cells (signoff's count) | at most 102,000 | 70,539 (64,725 synthesized) |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | +14.6 ps (TT +124.6, FF +182.7) |
-| Hold, 10 ps uncertainty, `func` and `shift` | slack at least 0 | +3.1 ps at FF (SS +29.3, TT +16.0) |
-| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 31.2 ps, 22.0 ps |
-| Clock skew, latency at SS, clock-pin slew, port skew | signoff `clocks` | 30.0 ps, 351.8 ps, 34.3 ps, 11.5 ps |
-| Flat parent of two instances, hold at FF | at least 0 in every class | +3.1 ps (func and shift) |
-| Die area, utilization | no goal yet; 45% at freeze | 27,143.5 um2; 45.08% at floorplan, 46.9% routed |
+| Placed cells (signoff's count) | at most 102,000 | 70,537 (64,725 synthesized) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack at least 0 | +66.9 ps (TT +172.7, FF +218.1) |
+| Hold, 10 ps uncertainty, `func` and `shift` | slack at least 0 | +3.3 ps at FF (SS +29.2, TT +15.9) |
+| Die area, utilization | at most 27,144 um2 (goal); 45% at freeze | 27,143.5 um2; 45.08% at floorplan, 46.9% routed |
+| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 30.8 ps, 21.5 ps |
+| Clock skew, latency at SS, clock-pin slew, port skew | signoff `clocks` | 29.2 ps, 351.7 ps, 33.9 ps, 12.4 ps |
+| Flat parent of two instances, hold at FF | at least 0 in every class | +3.3 ps (func and shift) |
 | Longest scan chain | `clk` flip-flops over seven chains | 955 flip-flops (6,684 on `clk`, 123 on `apb_pclk`) |
 | SLVT share | at most 32% | 0% |
-| Router violations, DRC | none | 0, 0 markers judged (56 of 280 windows) |
+| Router violations, DRC | none | 0, 0 markers judged (56 of 280 windows; 188 over 11 draws) |
 | Static IR drop | 3% per rail | 0.95% (6.6 mV), an estimate |
 | Power, workload at TT | none set | 41.1 mW (estimate) |
 | Coverage, lines and branches | 90% | 99.6%, 98.1% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% |
 
-Every figure in this table comes from the run of 5e4180c (`build/signoff/cjt_reconstructor16/report.json` and
-`build/cjt_reconstructor16/checks/logs`). It repeats the derivative's second development pass, whose figures were
-recorded in `runs/signoff.csv` (runs/d16-first-pass), exactly.
+Every figure in this table comes from the release run of 481eef1 (`build/signoff/cjt_reconstructor16/report.json`
+and `build/cjt_reconstructor16/checks/logs`), except the 188 windows, which come from ten further DRC draws on the
+development layout of commit b011107, whose geometry the release run repeated. The release run repeats that
+development run, whose figures `runs/signoff.csv` records, exactly.
 
-How it got there (runs/d16-placement, runs/d16-function, runs/d16-first-pass):
+How it got there (runs/d16-placement, runs/d16-function, runs/d16-first-pass, runs/d16-release):
 
 - Placed setup at SS was +95.7 ps with the lanes, tree and accumulator all above +200 ps, so the four-term quadrant
   sums and the wider lane array needed no floorplan or tree change.
@@ -133,21 +133,32 @@ How it got there (runs/d16-placement, runs/d16-function, runs/d16-first-pass):
 - The derivative's `shift` SDC holds `scan_enable` at the scan flip-flops' `SE` pins, so its ECO stage and sign-off
   time every flip-flop behind a clock gate in `shift`. The port then switches in `shift`, and the first pass failed
   signoff's `electrical` check on the unbuffered `scan_enable` port. The resize stage now buffers it (derivative
-  only), and the second pass passed.
+  only).
+- The second pass ended at +14.6 ps of setup, on paths from `precoder_ready`. The hold repairs had put two buffers
+  (74 ps) on the input's trunk, which feeds both short hold paths and the output registers' load enable, because
+  `repair_timing -hold` weighs a buffer's setup cost by the load with the most setup slack. The derivative now
+  lists the input in `hold_free_ports`, so the repairs leave its port net and port buffer output alone and delay
+  the short branches, and its flow gives the input no margin on hold, since extraction gave 17 ps back. Setup rose to
+  +66.9 ps and hold at FF to +3.3 ps. Release 1.0's list is empty, its commands are unchanged, and its clock tree
+  repair database was identical byte for byte.
 
 Known limits and weaknesses of the derivative:
 
-- Setup at SS is +14.6 ps, against +28.0 ps in the first pass. The worst paths start at `precoder_ready`, which
-  carries two hold buffers from the flow's 20 ps input hold margin and fans out to 49 loads of the skid buffer.
-  Sign-off reads that input's hold without the margin.
-- Hold at FF is +3.1 ps, with 1,482 hold buffers. The flat parent reads the same inside the block.
-- Power and IR drop are estimates on typical-only SRAM views, as for release 1.x. DRC judged 56 of 280 windows.
+- Hold at FF is +3.3 ps, on the write enable of a basis table, where the typical-only SRAM view asks 50 ps of hold
+  and the table's write clock arrives 22 ps after the enable register's. Between registers it is +7.0 ps, on hops
+  between two clock gates of a lane. The flat parent reads the same inside the block.
+- `precoder_ready` has 13.1 ps of hold at FF (37.7 ps in release 1.1), since its trunk carries no hold buffers.
+- Power and IR drop are estimates on typical-only SRAM views, as for release 1.x. DRC judged 188 of the 280 windows
+  over eleven draws; the 92 others (the north row of basis tables, the subband column, the keep-out and the west
+  and south edges) were never run.
 - One mutant survivor (the unpacker's clock-gate enable held at 1, the same as release 1.x's) rests on simulation
   of every output in every cycle, not on a proof (runs/d16-function).
 - The flow's repair stages before the ECO stage time `func` only. `shift` hold on scan hops is repaired there in
   `func`, where the same hops are timed, and the ECO stage times and would repair `shift` with the derivative's SDC;
   it found nothing to repair.
-- The outline has no die-area goal in the locked limits yet.
+- The load enable of the output registers still runs about 40 um from the normalizer's control to the east column
+  beside the `precoder_data` pins (82 ps to its farthest load at SS). It no longer sets the margin, and was left
+  unbuffered by cluster.
 
 ## Checks
 
@@ -181,12 +192,16 @@ clock skew and latency at SS and FF against the specification's skew targets, th
 does not limit, so it reports that and passes), the throughput figure, the abstract's keep-out (`make
 check-abstract`) and flat timing of two instances at FF (`make flat-parent`). Each takes the level's top from the
 make variable `DESIGN`, and each was seen to fail once on a bad input, the derivative's forms included. `make
-signoff RELEASE=1` applies signoff's release bars to releases 1.0 and 1.1. `make signoff SIGNOFF_ARGS=--record`
-writes `runs/signoff.csv`; without it, signoff's `record` check compares each run's main figures with that file.
+signoff RELEASE=1` applies signoff's release bars to all three levels. `make signoff SIGNOFF_ARGS=--record`
+writes `runs/signoff.csv` (signoff refuses `--record` together with `--release`); without it, signoff's `record`
+check compares each run's main figures with that file. Two report scripts are run by hand, not by make:
+`scripts/hold_classes.tcl` sorts the hold endpoints at FF by class, and `scripts/drc_windows.py` counts the DRC
+windows that several signoff draws judged and fails when a draw's windows do not match the die (seen to fail when
+given release 1.0's die for the derivative's draw).
 
-What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 4dcb686 with an empty HOME and no
-other environment: exit 0 in 14.2 minutes on this machine, while the run of 5e4180c shared it; on commit 9020f2b it
-took 14.3):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 481eef1 with an empty HOME and no
+other environment: exit 0 in 17.4 minutes on this machine, while the release run of 481eef1 shared it; on commit
+4dcb686 it took 14.2):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants` of release 1.0, with three survivors
   that change no output (runs/mutants).
@@ -207,9 +222,9 @@ release run compared them.
 `build/eco1/views/`, and `make d16` writes the derivative's into `build/cjt_reconstructor16/views/`, each named after
 its own cell: GDS, the LEF abstract with the keep-out open on M1 to M7, Liberty timing models of `func` at SS, TT
 and FF and of `shift` at SS and FF, the netlist, SPEF, an SDC for each mode, the traced scan chain order, and
-timing, port-budget, power and IR-drop reports. The release notes (doc/release, doc/release-1.1) list each view of
-release 1.x with its make target, and the integration notes tell the SoC team how to use them and what differs for
-the derivative. A SoC library must not hold both `cjt_reconstructor` and `cjt_reconstructor16` under one name, and
+timing, port-budget, power and IR-drop reports. The release notes (doc/release, doc/release-1.1, doc/release-16) list each view of
+each level with its make target, and the integration notes tell the SoC team how to use them and give the
+derivative's own figures. A SoC library must not hold both `cjt_reconstructor` and `cjt_reconstructor16` under one name, and
 the views keep them apart.
 
 ## Layout of the repository
@@ -222,7 +237,7 @@ the views keep them apart.
 | `tests/cases/` | test cases generated by `python3 model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage and the view writers |
-| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof), the fixed outlines of each level and the hold-buffer and unit-size reports |
+| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof), the fixed outlines of each level, the hold-buffer, hold-class and unit-size reports and the count of DRC windows over several draws |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO script and its make rules |
 | `cjt_reconstructor16/` | the 16-lane derivative: its patches, settings, design description and make rules |
 | `signoff/` | sign-off configurations of every level and the limits |
