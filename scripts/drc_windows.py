@@ -94,6 +94,9 @@ def main():
         print(f"drc_windows: {folder}: {ran} windows, {len(new)} not judged before, {len(judged)} judged so far")
 
     never = columns * rows - len(judged)
+    print(f"drc_windows: map of the die, north up, '#' judged and '.' never judged, {WINDOW_UM:g} um squares")
+    for row in reversed(range(rows)):
+        print("  " + "".join("#" if (column, row) in judged else "." for column in range(columns)))
     print(f"drc_windows: {len(judged)} of {columns * rows} windows judged in {len(args.folders)} draws, "
           f"{never} never judged")
 
