@@ -40,10 +40,11 @@ clock arrives 31.7 ps after the mean arrival from which the port budget counts, 
 of hold time. Without buffers that path has about 53 ps, so sign-off would pass it by about 6 ps, but the repair
 stages add the flow's 20 ps input hold margin and the route margin of 8 ps. ``repair_timing -hold`` then puts a
 buffer on the driver of the path that is nearest the start and whose loads leave room in setup, and it weighs the
-room by the load with the most setup slack (OpenROAD's ``RepairHold``: the setup slacks of the chosen loads are
-merged by their maximum). The branch into ``precoder_last`` had that room, so the whole trunk was delayed, the
-setup-critical branch with it. Its journal only backs a buffer out where the design's worst setup slack falls below
-the setup margin given to the hold repair, which the flow left at 0. The stage logs of the second pass show the
+room by the load with the most setup slack. This was read in a public copy of OpenROAD's ``RepairHold`` source,
+where the setup slacks of the chosen loads are merged by their maximum and a buffer is backed out only when the
+design's worst setup slack falls below the setup margin given to the hold repair (0 in this flow); the installed
+binary's source was not read, but the placement of the buffers fits it. The branch into ``precoder_last`` had that
+room, so the whole trunk was delayed, the setup-critical branch with it. The stage logs of the second pass show the
 cost:
 
 - clock tree repair: setup +57.9 ps after the setup repair, +33.8 ps after the hold repair;
@@ -231,3 +232,59 @@ counts 280 windows, the die 266``).
 
 Running four draws at once oversubscribed the machine (each draw runs its windows in parallel), which slowed but
 did not change the release run beside them.
+
+Release run
+-----------
+
+``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 481eef1, whose checkout had the locked files
+beside it, exited 0 after 135 minutes (09:46 to 12:01). It shared the machine with the DRC draws above for its
+first 20 minutes and with a CI run, which slowed it against the 102 minutes of the run of 5e4180c. Every level was
+signed off under the release bars, and every project check passed on each::
+
+   SIGNOFF PASS cjt_reconstructor: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cjt_reconstructor16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cjt_reconstructor_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0 passed ``lock`` and ``record`` (setup +44.66 ps, hold +5.03 ps, 59,488 placed cells), and release 1.1
+passed ``frozen``, ``goals`` and ``record`` (+44.65 ps, +5.03 ps, 59,549 cells), so release 1.0's database rebuilt
+exactly with the new ``flow/stage.tcl``. The derivative passed ``goals`` with its die area and ``record``: every one
+of its 95 figures in ``report.json`` equals the development run's but the RTL simulation time, and its final DEF,
+netlist and SPEF equal the development run's line for line (headers aside), so the DRC draws above were made on the
+release geometry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass (5e4180c)
+     - Release run (481eef1)
+   * - Setup at SS, ``func``
+     - +14.6 ps (TT +124.6, FF +182.7)
+     - +66.9 ps (TT +172.7, FF +218.1)
+   * - Hold at FF, ``func`` and ``shift``
+     - +3.1 ps (SS +29.3, TT +16.0)
+     - +3.3 ps (SS +29.2, TT +15.9)
+   * - Placed cells, hold buffers
+     - 70,539, 1,482
+     - 70,537, 1,480
+   * - Clock skew, latency at SS, clock-pin slew, port skew (signoff)
+     - 30.0, 351.8, 34.3, 11.5 ps
+     - 29.2, 351.7, 33.9, 12.4 ps
+   * - ``clk`` skew in the clock tree check, SS and FF
+     - 31.2, 22.0 ps
+     - 30.8, 21.5 ps
+   * - Flat parent of two instances, hold at FF
+     - +3.1 ps
+     - +3.3 ps
+   * - Utilization, wire length
+     - 46.9%, 295,213 um
+     - 46.9%, 295,045 um
+   * - DRC windows judged
+     - 56 of 280
+     - 56 of 280 in the run, 188 over eleven draws
+   * - Static IR drop, power at TT (estimates)
+     - 0.95%, 41.1 mW
+     - 0.95%, 41.1 mW
+
+Not judged: the 92 DRC windows that no draw picked, power and IR drop beyond their estimates on typical-only SRAM
+views, and the SRAM paths beyond their typical views with a 10% derate.

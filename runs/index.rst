@@ -312,6 +312,26 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 DRC markers judged in every draw
      - \-
 
+   * - release run of all three levels (:doc:`d16-release`)
+     - 481eef1, clean clone
+     - ``make signoff RELEASE=1``: SIGNOFF PASS for all three levels under the release bars, every project check
+       passing, 135 minutes beside a CI run
+     - +44.66 (1.0), +44.65 (1.1), +66.86 (derivative)
+     - 0
+     - +5.03, +5.03, +3.32 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 59,488 (1.0), 59,549 (1.1), 70,537 (derivative)
+   * - CI, ``.ci/run`` on a clean clone with an empty HOME
+     - 481eef1
+     - exit 0 in 17.4 minutes, beside the release run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 .. toctree::
    :hidden:
 

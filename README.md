@@ -18,7 +18,7 @@ northeast corner. Wires are not drawn.
 stage behaviour. The work on the derivative changed shared make rules, check scripts and one stage procedure: the
 hold repairs now run through `repair_hold` in `flow/stage.tcl`, which leaves alone the inputs that a level lists in
 `hold_free_ports`, a list that is empty for release 1.0. `make signoff THREADS=8 RELEASE=1` from a clean clone of
-commit 481eef1 (exit 0 in RELEASEMINUTES minutes) rebuilt release 1.0 from synthesis to GDS and views and signed it off
+commit 481eef1 (exit 0 in 135 minutes) rebuilt release 1.0 from synthesis to GDS and views and signed it off
 under the release bars (SIGNOFF PASS, 29 checks passed, `lock` and `record` among them), then made release 1.1's
 ECO on its database and signed that off (SIGNOFF PASS, 30 checks passed, `frozen`, `goals` and `record` among them,
 so release 1.0's database rebuilt exactly). The project's checks passed on both. The figures below equal those of
@@ -96,7 +96,7 @@ in `cjt_reconstructor16/settings.tcl`, and its locked limits hold it as a die-ar
 **Stage: release 1.0 of the derivative, SIGNOFF PASS under the release bars.** In the release run of commit
 481eef1 (`make signoff THREADS=8 RELEASE=1` from a clean clone, with the locked files beside it), the
 derivative was built at 6 threads from its sources to GDS and every view, beside release 1.0, and
-`signoff/cjt_reconstructor16.toml` ran with `--release`: SIGNOFF PASS with RELEASECHECKS checks passed, `goals` (the
+`signoff/cjt_reconstructor16.toml` ran with `--release`: SIGNOFF PASS with 29 checks passed, `goals` (the
 die area) and `record` among them, and every project check passed. Nothing is open, and `signoff/pending` does not
 exist. The release note (doc/release-16) lists the views and what was and was not run.
 
