@@ -22,8 +22,9 @@ commit 481eef1 (exit 0 in 135 minutes) rebuilt release 1.0 from synthesis to GDS
 under the release bars (SIGNOFF PASS, 29 checks passed, `lock` and `record` among them), then made release 1.1's
 ECO on its database and signed that off (SIGNOFF PASS, 30 checks passed, `frozen`, `goals` and `record` among them,
 so release 1.0's database rebuilt exactly). The project's checks passed on both. The figures below equal those of
-release 1.1's own release run of commit 6a40c7f and of the run of 5e4180c. Later commits than 481eef1 change
-documents and records only.
+release 1.1's own release run of commit 6a40c7f and of the run of 5e4180c. The same run signed off the derivative's
+first release under the release bars (section Derivative below). Later commits than 481eef1 change documents,
+records and the DRC window count script, which make does not run.
 
 Release 1.1 refuses APB writes with `apb_pprot[0]` = 0 (`apb_pslverr` = 1, no effect) and is otherwise release 1.0.
 It is made as an ECO on release 1.0's final database: the RTL and bench changes are patches in `eco/`, and
@@ -251,5 +252,5 @@ The flow uses the installed OpenROAD, Yosys, Verilator, Icarus and KLayout, and 
 `build/flow/` in about six minutes, and `make final gds views THREADS=8` to the GDS and views in about 40 more.
 `make d16-place` and `make d16` do the same for the derivative under `build/cjt_reconstructor16/` at its pinned 6
 threads, in about 10 and 50 minutes. A whole `make signoff THREADS=8` took 102 minutes with the derivative
-beside release 1.0. The recorded runs used 8 threads for release 1.x and 6 for the derivative, at which results
-repeat exactly.
+beside release 1.0 (run of 5e4180c), and 135 with a CI run and DRC draws beside it as well (run of 481eef1). The
+recorded runs used 8 threads for release 1.x and 6 for the derivative, at which results repeat exactly.
