@@ -129,6 +129,10 @@ select (49 loads) into ``precoder_data``, so setup at global route fell to -5.7 
 Both buffers come from the flow's input hold margin of 20 ps, which sign-off does not apply. Detailed routing and
 extraction gave back 20 ps, and the ECO stage found nothing to repair.
 
+Correction, from the run record Derivative: margins at their cause and the first release: both buffers were
+already in the database after the clock tree repair, whose hold repair took setup from +57.9 to +33.8 ps. The
+second hold repair at global route added none on the trunk.
+
 The worst setup path of the second pass at SS, from the flow's final report (``final_timing_SS.txt``), with the
 clock tree lines left out. The port delay counts from the register nearest the mean clock arrival::
 

@@ -34,7 +34,9 @@ enable sit 42 um further west, at (148.8, 54.5 um), with the rest of the normali
 (one BUFx10, 49 loads) drives 7 loads near the driver and 41 of the ``precoder_data`` input muxes, which sit beside
 the east pins that their registers drive, 33 to 41 um away; its farthest load takes 115 ps.
 
-What put the buffers there. Both hold buffers came from the hold repairs at global route. The NOR2 input also feeds
+What put the buffers there. Both hold buffers were already in the database after the clock tree repair
+(``5_2_cts_repair.odb`` of the run of 5e4180c, where ``hold8097`` is the port's only load), not from the second
+hold repair at global route as the first-pass record supposed. The NOR2 input also feeds
 the short paths into ``output_valid`` and ``precoder_last``, which at FF need about 47 ps of path: their capture
 clock arrives 31.7 ps after the mean arrival from which the port budget counts, plus 10 ps of uncertainty and 5 ps
 of hold time. Without buffers that path has about 53 ps, so sign-off would pass it by about 6 ps, but the repair
@@ -48,7 +50,8 @@ room, so the whole trunk was delayed, the setup-critical branch with it. The sta
 cost:
 
 - clock tree repair: setup +57.9 ps after the setup repair, +33.8 ps after the hold repair;
-- global route: +14.6 ps after the first hold repair, -5.7 ps after the second.
+- global route: +14.6 ps after the first hold repair, -5.7 ps after the second, on the same path with the same two
+  buffers on its trunk (the drop there, 20 ps on global-route parasitics, was not traced further).
 
 The first pass had three buffers on the same trunk (``hold9098``, ``hold8275``, ``hold9099``, 70 ps at SS) and
 ended at +28.0 ps on the same paths.
