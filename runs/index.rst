@@ -323,8 +323,8 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged
      - 59,488 (1.0), 59,549 (1.1), 70,537 (derivative)
    * - CI, ``.ci/run`` on a clean clone with an empty HOME
-     - 481eef1
-     - exit 0 in 17.4 minutes, beside the release run
+     - 481eef1, and 18f6fee
+     - exit 0 in 17.4 minutes beside the release run, and in 13.1 minutes alone
      - \-
      - \-
      - \-

@@ -200,9 +200,9 @@ check compares each run's main figures with that file. Two report scripts are ru
 windows that several signoff draws judged and fails when a draw's windows do not match the die (seen to fail when
 given release 1.0's die for the derivative's draw).
 
-What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 481eef1 with an empty HOME and no
-other environment: exit 0 in 17.4 minutes on this machine, while the release run of 481eef1 shared it; on commit
-4dcb686 it took 14.2):
+What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 18f6fee with an empty HOME and no
+other environment: exit 0 in 13.1 minutes on this machine; on commit 481eef1 it took 17.4, while the release run
+shared the machine):
 
 - signoff `lock`, `design`, `bench` (all eleven runs), `coverage` and `mutants` of release 1.0, with three survivors
   that change no output (runs/mutants).
