@@ -145,6 +145,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_REPORTS := $(VIEWS_DIR)/reports
 ACTIVITY_DIR := $(FLOW_DIR)/activity
+# clk period of the workload run for the activity, in ns; empty for the bench's own 1 ns
+ACTIVITY_PERIOD_NS ?=
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 export VIEWS_DIR
 
@@ -204,11 +206,34 @@ $(ACTIVITY_DIR)/workload.saif: $(FLOW_DIR)/6_final.odb flow/power_activity.py sc
   $(TB_DIR)/cjt_reconstructor_tb.sv $(TB_DIR)/cjt_stream_checker.sv $(wildcard $(TB_DIR)/models/*.sv) \
   $(wildcard tests/cases/workload_*.hex)
 	$(call run_stage,views_activity,python3 flow/power_activity.py --design $(DESIGN) --netlist $(FLOW_DIR)/6_final.v \
-	  --work $(ACTIVITY_DIR) --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR))
+	  --work $(ACTIVITY_DIR) --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR) \
+	  $(if $(ACTIVITY_PERIOD_NS),--period-ns $(ACTIVITY_PERIOD_NS)))
 
 $(VIEW_REPORTS)/power_TT.txt $(VIEW_REPORTS)/ir_drop_TT.txt &: $(FLOW_DIR)/6_final.odb $(ACTIVITY_DIR)/workload.saif \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc flow/views_power.tcl $(COMMON)
 	$(call run_stage,views_power,env ACTIVITY_SAIF=$(ACTIVITY_DIR)/workload.saif $(OPENROAD) flow/views_power.tcl)
+
+# Workload power and IR drop on the placed database, for a level that settles its grid at placement: the activity of
+# +test=workload on the placed netlist, then flow/views_power.tcl with POWER_STAGE=placed
+PLACED_ACTIVITY_DIR := $(FLOW_DIR)/activity_placed
+
+.PHONY: placed-ir
+
+$(FLOW_DIR)/4_3_detail_place.v: $(FLOW_DIR)/4_3_detail_place.odb scripts/write_netlist.tcl
+	$(call run_stage,placed_netlist,env STAGE_DB=4_3_detail_place $(OPENROAD) scripts/write_netlist.tcl)
+
+$(PLACED_ACTIVITY_DIR)/workload.saif: $(FLOW_DIR)/4_3_detail_place.v flow/power_activity.py scripts/netlist.py \
+  $(TB_DIR)/cjt_reconstructor_tb.sv $(TB_DIR)/cjt_stream_checker.sv $(wildcard $(TB_DIR)/models/*.sv) \
+  $(wildcard tests/cases/workload_*.hex)
+	$(call run_stage,placed_activity,python3 flow/power_activity.py --design $(DESIGN) --netlist $< \
+	  --work $(PLACED_ACTIVITY_DIR) --saif $@ --threads $(THREADS) --flow-home $(FLOW_HOME) --tb $(TB_DIR) \
+	  $(if $(ACTIVITY_PERIOD_NS),--period-ns $(ACTIVITY_PERIOD_NS)))
+
+$(FLOW_DIR)/reports/placed_ir_drop_TT.txt: $(PLACED_ACTIVITY_DIR)/workload.saif $(FLOW_DIR)/4_3_detail_place.odb \
+  flow/views_power.tcl $(COMMON) $(SDC)
+	$(call run_stage,placed_power,env POWER_STAGE=placed ACTIVITY_SAIF=$< $(OPENROAD) flow/views_power.tcl)
+
+placed-ir: $(FLOW_DIR)/reports/placed_ir_drop_TT.txt
 
 check-floorplan: $(FLOW_DIR)/3_1_floorplan.odb $(FLOW_DIR)/4_3_detail_place.odb flow/check_floorplan.tcl $(COMMON)
 	$(call run_stage,check_floorplan,$(OPENROAD) flow/check_floorplan.tcl)
@@ -289,9 +314,10 @@ ci-rel12:
 	$(MAKE) --no-print-directory -j1 rel12-check-floorplan
 	$(MAKE) --no-print-directory -j1 rel12-early
 
-ci-function: eco1-src
+ci-function: eco1-src rel13-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/ci/eco1
+	signoff run $(REL13_CONFIG) --only lock,design,bench,coverage --out build/ci/rel13
 
 ci-flow: place check-floorplan ci-early
 
@@ -319,6 +345,7 @@ include scripts/signoff.mk
 include eco/eco1.mk
 include cjt_reconstructor16/level.mk
 include rel12/level.mk
+include rel13/level.mk
 
 # RELEASE=1 applies the release bars, with or without SIGNOFF_ARGS
 SIGNOFF_ARGS ?=

@@ -24,12 +24,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports *]
 set_load 8 [get_ports precoder_*]
 
+# The bound on the crossings below: the core period that the func SDC names (core_period), or 1 ns in the shift SDC,
+# which keeps the functional bound.
+set crossing_bound [expr {[info exists core_period] ? $core_period : 1000}]
+
 # Crossings between clk and apb_pclk
 # clk and apb_pclk are asynchronous. Every crossing is a two-stage synchronizer or a handshake with held data, so
 # the core period bounds the skew between the bits of a word.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # The APB to core crossings have the same structure and bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # A synchronizer samples asynchronously, so a hold check across the crossing has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # Same for the APB to core direction.

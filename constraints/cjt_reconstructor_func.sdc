@@ -1,7 +1,10 @@
 # Functional mode constraints
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# clk runs at 1 GHz unless a level sets clk_period_ps: release 1.3, the 1.2 GHz grade, sets 833 in its flow settings
+# and in its sign-off configuration's func mode.
+set core_period [expr {[info exists ::clk_period_ps] ? $::clk_period_ps : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 
 source [file join [file dirname [info script]] cjt_reconstructor_common.sdc]
@@ -38,6 +41,12 @@ set_output_delay {*}$core_outside -min 0 $precoder_outputs
 set_input_delay {*}$core_outside -max 500 [get_ports precoder_ready]
 set_input_delay {*}$core_outside -min $input_min [get_ports precoder_ready]
 
+# Inputs that a level lists in hold_free_ports take no flow margin on hold: the repairs leave their trunks alone and put
+# any delay on the branches (see repair_hold in the flow's stage procedures). The list is empty for releases 1.0 to 1.2.
+if {[info exists ::input_hold_margin] && [info exists ::hold_free_ports] && [llength $::hold_free_ports]} {
+  set_input_delay {*}$core_outside -min 0 [get_ports $::hold_free_ports]
+}
+
 # APB
 set apb_outside [at_mean_arrival apb_pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
@@ -67,7 +76,7 @@ set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
 set reset_first_stages [get_pins *first_stage*/D]
 # rst_n is asserted asynchronously and only reaches the first stage of its synchronizer, so one core period bounds
 # the wire to it.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stages
 # The first stage samples the asynchronous reset, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stages
 # apb_presetn likewise, bounded by one APB period.

@@ -71,6 +71,30 @@ proc save_checkpoint {name} {
   puts "flow: wrote $flow_dir/$name.odb"
 }
 
+# Count the SLVT share of the placed cells and fail above the level's bound for the stage (empty: no bound)
+proc check_slvt_share {stage limit} {
+  if {$limit eq ""} return
+  set placed 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr placed
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {$placed == 0} {
+    fail "slvt share: no cells counted at $stage"
+  }
+  set share [expr {100.0 * $slvt / $placed}]
+  set line [format "slvt share at %s: %d of %d cells, %.2f%% against %s%%" $stage $slvt $placed $share $limit]
+  if {$share > $limit} {
+    fail $line
+  }
+  puts "flow: $line"
+}
+
 # Fail on any SDC query that matches nothing.
 proc read_constraints {mode} {
   global design_name

@@ -49,6 +49,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 puts "flow: check_placement is clean"
 
+check_slvt_share cts_repair $slvt_stage_limit_pct
 save_checkpoint 5_2_cts_repair
 
 # Report timing after the tree

@@ -302,6 +302,7 @@ if {$step eq "repair"} {
   puts "flow: eco routing left $violations violations"
   check_antennas -report_file $report_dir/eco_antennas.txt
 
+  check_slvt_share eco $slvt_eco_limit_pct
   save_checkpoint 5_5_eco
 
   # Write the change list and the round's result

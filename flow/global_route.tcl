@@ -58,6 +58,7 @@ route_globally -end_incremental
 puts [format "flow: after the second hold repair, setup %.1f ps at %s, hold %.1f ps at %s" \
   [sta::worst_slack -max -scene $slow_corner] $slow_corner [sta::worst_slack -min -scene $fast_corner] $fast_corner]
 
+check_slvt_share global_route $slvt_stage_limit_pct
 save_checkpoint 5_3_global_route
 write_guides $flow_dir/5_3_global_route.guide
 

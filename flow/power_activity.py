@@ -156,6 +156,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--tb", default="tb", help="folder of the workload bench")
+    parser.add_argument("--period-ns", type=float, default=None,
+                        help="clk period of the run; without it the bench's own 1 ns")
     options = parser.parse_args()
     started = time.time()
     bench_files = [os.path.join(options.tb, name) for name in BENCH_FILES]
@@ -220,8 +222,9 @@ def main():
 
     # Run the workload up to the end of the window
     sim_log = os.path.join(options.work, "sim.log")
+    period_args = [] if options.period_ns is None else [f"+period_ns={options.period_ns:g}"]
     status = run_logged([os.path.join(build_dir, "power_tb"), "+test=workload", "+verilator+rand+reset+2",
-                         "+verilator+seed+7"], sim_log,
+                         "+verilator+seed+7", *period_args], sim_log,
                         lambda line: line.startswith(("flow:", "ERROR", "BENCH")) or "workload: " in line)
     with open(sim_log) as handle:
         text = handle.read()

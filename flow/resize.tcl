@@ -37,4 +37,5 @@ repair_timing -setup -setup_margin 0
 report_worst_slack -max
 
 report_design_area
+check_slvt_share resize $slvt_stage_limit_pct
 save_checkpoint 4_2_resize

@@ -107,6 +107,10 @@ set hold_free_ports {}
 set slow_corner SS
 set fast_corner FF
 set slvt_dont_use {DFF*_75t_SL SDF*_75t_SL ICG*_75t_SL TIE*_75t_SL}
+# Bound on the SLVT share of the placed cells, in percent, at the stages that can add SLVT and at the ECO stage; empty
+# leaves the count out (releases 1.0 to 1.2 and the derivative)
+set slvt_stage_limit_pct {}
+set slvt_eco_limit_pct {}
 # RVT flops, clock gates and ties, barred where a level reads RVT, so that the registers and the tree keep LVT
 set rvt_dont_use {DFF*_75t_R SDF*_75t_R ICG*_75t_R TIE*_75t_R}
 # Power recovery at global route, after the last setup repair: the share of paths with slack that repair_timing

@@ -1,6 +1,6 @@
 # CJT reconstructor release 1.2 sign-off configuration
 
-include = "signoff/cjt_reconstructor.limits.toml"
+include = "signoff/cjt_reconstructor_rel12.limits.toml"
 design = "rel12/design.json"
 patience = 4
 

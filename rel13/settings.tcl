@@ -1,0 +1,29 @@
+# Release 1.3 settings: release 1.2's design and abstract closed with clk at 0.833 ns (the 1.2 GHz grade)
+
+# Release 1.2's settings stand unless set again below: its outline, pins, macro places, grid, tie sharing and clock
+# tree. The floorplan checks read release 1.2's entry of the fixed-outline table, since the abstract is the same.
+source rel12/settings.tcl
+
+# Clock
+# The func SDC takes clk's period from clk_period_ps, and synthesis maps to it.
+set clk_period_ps 833
+set abc_delay_target 833
+
+# Timing
+# Flat mapping of release 1.2 left arithmetic endpoints at +23 to +36 ps at placement at 1.0 GHz; the grade works to
+# the specification's floors: +10 ps after power recovery, and the repairs after the tree and at global route to it.
+set cts_setup_margin 10
+set route_setup_margin 10
+set recover_setup_floor 10
+
+# The report inputs and precoder_ready take no flow hold margin, and the hold repairs leave their trunks alone, so
+# that no delay lands on the port side of their setup paths (specification, release 1.3, port budgets).
+set hold_free_ports {report_valid report_first report_last precoder_ready}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend hold_free_ports "report_data\[$bit\]"
+}
+
+# SLVT share: the stages that can add SLVT fail above 30% of the placed cells, which leaves 2 points of the
+# specification's 32% for the ECO stage.
+set slvt_stage_limit_pct 30
+set slvt_eco_limit_pct 32
