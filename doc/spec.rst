@@ -2077,3 +2077,175 @@ The configuration also gives signoff's IR check the feed of section Power grid. 
 its M9 straps that reach the core's north or south edge, 0.8 um inside the strap end (``power.sources``, printed by
 ``scripts/strap_ends.tcl`` from the final database), and the 3% limit applies there. Without them signoff feeds the
 whole M9 pins, which is the gentler case.
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.2 GHz speed grade: release 1.2's design closed with ``clk`` at 0.833 ns in ``func`` (1/1.2 GHz
+rounded down, so the grade is timed slightly harsher than 1.2 GHz) at SS, 0.63 V, 100 C, with 5% OCV, 30 ps setup and
+10 ps hold uncertainty, and hold at FF. A faster SoC of the same family takes it in the slot drawn for release 1.2, so
+its abstract is release 1.2's: the outline (156.276 x 112.860 um), pin positions, macro places, keep-out and M9
+straps. Function, ID value, ports, modes, the APB and shift clocks (100 MHz), the port budgets in absolute time
+(report 400 ps, precoder 500 ps, APB 5 ns), the 12 lanes, the SRAMs and the chain count are release 1.2's. The level,
+top module and GDS and LEF cell keep the name ``cjt_reconstructor``.
+
+Sources and build
+-----------------
+
+Release 1.3's sources are release 1.1's with four RTL patches of its own: ``make rel13-src`` copies the locked
+``rtl/`` and ``tb/`` to ``build/rel13/src``, applies the two patches in ``eco/`` and then the four in ``rel13/``. The
+benches are the locked ones with release 1.1's patch, unchanged. The level's settings are ``rel13/settings.tcl``,
+which sources release 1.2's and sets the grade's own values; its make rules are ``rel13/level.mk``, its sign-off
+configuration ``signoff/cjt_reconstructor_rel13.toml`` with the locked ``signoff/cjt_reconstructor_rel13.limits.toml``.
+Every stage runs in ``build/rel13`` at 8 threads: ``make rel13-place``, ``make rel13-global-route``, ``make rel13``
+to the GDS and views, ``make rel13-signoff`` for ``signoff run`` and the project's checks. ``make rel13-baseline``
+times release 1.2's databases at the new period.
+
+The constraints are release 1.x's. The func SDC takes ``clk``'s period from the Tcl variable ``clk_period_ps``, 1,000
+unless a level sets it: ``rel13/settings.tcl`` sets 833 for the flow, and the sign-off configuration's ``func`` mode
+passes ``vars = { clk_period_ps = "833" }``. The same period bounds the reset input and the crossings
+(``set_max_delay``), as one core period did at 1 GHz; the shift SDC keeps its 10 ns clocks and its 1 ns crossing
+bound. The scan ports keep their 500 ps budgets in ``func``, absolute like the other ports'. Every other level reads
+the SDC with the same values as before.
+
+The period
+----------
+
+At 0.833 ns a register-to-register path has about 680 ps of logic and wire once the 30 ps of setup uncertainty, the
+scan flip-flop's clock-to-output (55 to 70 ps), its setup (20 to 25 ps) and the 5% late derate are taken, against about
+840 ps at 1.0 GHz. The port budgets are absolute and count from the mean clock arrival, so each port path loses the
+full 167 ps: a report input has 433 ps inside the block for its input buffer, wire and logic up to the register's
+setup, and a precoder output 333 ps from the clock edge for clock-to-output, wire and output buffer.
+
+Baseline
+--------
+
+``make rel13-baseline`` times release 1.2's synthesis netlist (ideal clocks, no wires), placed database (placement's
+wire estimate, ideal clocks) and final database (extracted parasitics, built tree) at 0.833 ns at SS with
+``scripts/speed_baseline.tcl``, and the final database again with SLVT on every logic cell that has an SLVT twin
+(flip-flops, clock gates, ties and the tree's buffers keep their flavour). The run record (Release 1.3, section
+Baseline) lists the reports. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at 0.833 ns
+     - Placed
+     - Final
+     - Final, all logic SLVT
+   * - Setup WNS
+     - -143.9 ps
+     - -126.8 ps
+     - -51.4 ps
+   * - Failing endpoints
+     - 223
+     - 614
+     - 50
+   * - Power accumulator, squares
+     - -143.9 ps
+     - -126.8 ps
+     - +21.1 ps
+   * - Report parser, field to ``beams``
+     - -89.6 ps
+     - -120.3 ps
+     - +0.7 ps
+   * - Report inputs (``report_first`` to the ready register)
+     - +137.8 ps
+     - -52.0 ps
+     - +74.0 ps
+   * - ``precoder_ready`` to the output stage
+     - -35.8 ps
+     - -122.6 ps
+     - -51.4 ps
+   * - ``precoder_valid`` (reset mask after the register)
+     - -31.6 ps
+     - -58.5 ps
+     - +29.1 ps
+   * - Cells on failing paths
+     - 3.0%
+     - 10.3%
+     - 0.2%
+
+The other failing cones (the lanes' terms, the reduction tree, the normalizer's product, the sequencer and the basis
+builder) close at the final database with SLVT on their cells, with more than 30 ps to spare. The two cones that keep
+less than 25 ps with SLVT on every cell, the squares and the parser's field enables, are cut or restructured, since the
+flow can give SLVT to a share of a cone's cells only. The precoder port cannot close with SLVT at all, and the report
+inputs and ``precoder_valid`` close with it only by SLVT on the port cones; all three are fixed at their cause.
+
+RTL changes
+-----------
+
+Each change is a patch on release 1.1's sources that cites the baseline's report line in its header. Each keeps every
+port, the function and the throughput; the run record gives the checks.
+
+- ``rel13/1_power_accumulator.patch``: the squares take three cycles, the carry-save tree of each square (cycle 11),
+  the carry-save sum of the two (cycle 12) and the carry-propagate add (cycle 13). The accumulator takes the square in
+  cycle 14, still one 40-bit adder with its own feedback in one cycle.
+- ``rel13/2_report_parser.patch``: each fixed field width has its own readiness comparison on the window count, made
+  beside the state decode, and the state only selects among them; the field registers take their own width's
+  readiness. Cycle for cycle this is the same parser.
+- ``rel13/3_precoder_port.patch``: every register of the output stage (output register, last flag, skid valid, slot
+  and the report-done flag) has two next values, one for a free output register and one for a held one, both from
+  registered state, and ``precoder_ready`` only selects between them. ``advance`` already stalled everything upstream
+  on the registered skid flag, so ``precoder_ready`` reaches the output stage alone. ``precoder_valid`` comes straight
+  from a register: its reset mask is taken a cycle ahead, from a third stage that the core reset synchronizer gains
+  (``LOOKAHEAD``), so that the register holds ``output_valid & !core_rst`` of the same cycle. The RTL asserts that
+  equality (``a_precoder_valid``). The core reset now asserts and releases one cycle later than in release 1.2; the
+  APB resets keep their two stages.
+- ``rel13/4_report_framing.patch``: the framing registers' next values (ready, receiving, busy, receive slot and the
+  word's slot) are computed for each of the eight values of ``report_valid``, ``report_first`` and ``report_last``
+  from registered state, and the three inputs select one through a multiplexer at the west pins. The data inputs go
+  straight to the word register, as before.
+
+Pipeline of release 1.3, from the table address (cycle 0) as in `Pipeline`_:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0 to 10
+     - As release 1.x
+   * - 11
+     - Subband-buffer write, and the carry-save tree of each square
+   * - 12
+     - Carry-save sum of the two squares
+   * - 13
+     - Carry-propagate add of the magnitude
+   * - 14
+     - 40-bit accumulate, a single cycle including its feedback
+   * - 15
+     - ``power_valid`` pulses after the last port of a (subband, layer)
+
+A port's square reaches the accumulator in cycle 14, and a two-pass port's in cycle 15, within the bound of 16. The
+port of ``a_port_latency`` now sees its ``power_valid`` in cycle 16, and the assertion allows 17, so the bound is
+checked unchanged. The readout starts from ``power_valid``, so the added cycle can delay a subband's readout by one
+cycle; the workload's figure is unchanged at 7,296 cycles a report (bench run ``+test=workload``), against 8,200.
+
+Vt plan
+-------
+
+Synthesis maps LVT only, with the new period as its delay target (``abc_delay_target``). RVT joins at the layout
+stages as in release 1.2, for power recovery. SLVT enters only at the repair stages and only on logic cells:
+``repair_setup_and_hold`` repairs setup in LVT first and gives SLVT to the paths that LVT cannot close, then repairs
+hold with LVT buffers. Flip-flops, clock gates, ties and the clock tree stay LVT. Each stage that can add SLVT (resize,
+tree repair, global route) counts the SLVT share of the placed cells and fails above 30%
+(``slvt_stage_limit_pct``), which leaves 2 points of the 32% limit to the ECO stage, which fails above 32%
+(``slvt_eco_limit_pct``). Power recovery runs at global route as in release 1.2, with a setup floor of +10 ps
+(``recover_setup_floor``), and hold is repaired after every Vt swap, at FF, on the same database. The repairs after
+the tree and at global route work to +10 ps.
+
+The report inputs and ``precoder_ready`` are listed in ``hold_free_ports``: the hold repairs leave their port nets and
+port buffers' outputs alone, and the func SDC gives them no flow hold margin (``-min 0``), so that no hold delay lands
+on their trunks.
+
+Grid in the east strip
+----------------------
+
+Release 1.2's worst IR node lies in the strip east of the subband column, under the two M9 straps whose north ends
+stop below the keep-out and which are therefore fed from the south alone. The grade's port cells sit there. The grid is
+settled at the floorplan: ``make rel13-placed-ir`` simulates the workload at 0.833 ns on the placed netlist and runs
+the project's IR estimate (``flow/views_power.tcl`` with ``POWER_STAGE=placed``) on the placed database, fed at the 27
+M9 strap ends of each rail. The bound is 2.7%. The M9 straps and the LEF's pins do not change.

@@ -92,6 +92,8 @@ set cts_dummy_loads 1
 # Gated groups of clk are balanced to within the tolerance of the ungated registers' mean arrival at SS.
 set gate_balance_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance 6.0
+# Whether a gate at its largest size that is still late moves its clock input one tree buffer up (0: never)
+set gate_balance_hoist 0
 
 # Timing
 # Flow-only margin on input hold in the repair stages, read by the func SDC; INPUT_HOLD_MARGIN overrides it.
@@ -111,6 +113,9 @@ set slvt_dont_use {DFF*_75t_SL SDF*_75t_SL ICG*_75t_SL TIE*_75t_SL}
 # leaves the count out (releases 1.0 to 1.2 and the derivative)
 set slvt_stage_limit_pct {}
 set slvt_eco_limit_pct {}
+# Whether the setup repairs keep every flavour in their first pass but make no Vt swap, and swap to SLVT in a second
+# pass only (1), or bar SLVT in the first pass (0, releases 1.0 to 1.2 and the derivative)
+set slvt_repair_by_swap 0
 # RVT flops, clock gates and ties, barred where a level reads RVT, so that the registers and the tree keep LVT
 set rvt_dont_use {DFF*_75t_R SDF*_75t_R ICG*_75t_R TIE*_75t_R}
 # Power recovery at global route, after the last setup repair: the share of paths with slack that repair_timing

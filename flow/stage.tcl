@@ -1,19 +1,33 @@
 # Stage procedures
 
-# Repair setup in LVT, then with SLVT logic where setup still misses, then hold with LVT buffers
+# Repair setup in LVT, then with SLVT logic where setup still misses, then hold with LVT buffers (see
+# slvt_repair_by_swap for a level that sets it)
 # SLVT flops, clock gates and ties stay barred, so the registers and the tree keep LVT.
 proc repair_setup_and_hold {setup_margin hold_margin buffer_percent} {
-  global slow_corner fast_corner
+  global slow_corner fast_corner slvt_repair_by_swap
   set slvt_cells [get_lib_cells */*_75t_SL]
-  set_dont_use $slvt_cells
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  puts [format "flow: setup after LVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
-
-  unset_dont_use $slvt_cells
-  set_dont_use_cells
-  if {[sta::worst_slack -max -scene $slow_corner] < $setup_margin} {
+  if {$slvt_repair_by_swap} {
+    # The resizer keeps the cells that it may use from its first repair in a session: a repair with SLVT barred
+    # leaves SLVT out of every later one, even after unset_dont_use (seen in release 1.3's first trial, where the
+    # SLVT pass swapped no cell). So the first pass keeps every flavour but makes no Vt swap, and the second swaps
+    # to SLVT only where setup still misses.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+    puts [format "flow: setup after repair without Vt swaps %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+    if {[sta::worst_slack -max -scene $slow_corner] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+      puts [format "flow: setup after SLVT swaps %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+    }
+  } else {
+    set_dont_use $slvt_cells
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    puts [format "flow: setup after SLVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+    puts [format "flow: setup after LVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+
+    unset_dont_use $slvt_cells
+    set_dont_use_cells
+    if {[sta::worst_slack -max -scene $slow_corner] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+      puts [format "flow: setup after SLVT repair %.1f ps" [sta::worst_slack -max -scene $slow_corner]]
+    }
   }
 
   set_dont_use $slvt_cells
@@ -40,7 +54,8 @@ proc repair_hold {args} {
   }
 }
 
-# The port net and the port buffer's output net of each input in hold_free_ports; fail where either is missing
+# The port net of each input in hold_free_ports, and its port buffer's output net where that has more than one load;
+# fail where either is missing
 proc hold_free_nets {} {
   global hold_free_ports
   set nets {}
@@ -62,7 +77,14 @@ proc hold_free_nets {} {
       fail "hold_free_ports: $name drives [llength $buffers] buffers, not one port buffer"
     }
     set output [get_pins -of_objects [lindex $buffers 0] -filter "direction == output"]
-    lappend nets $port_net [get_nets -of_objects $output]
+    set output_net [get_nets -of_objects $output]
+    lappend nets $port_net
+    # A port buffer with one load has no branches: its output net is the path to the register, and is left to the
+    # repair. Release 1.3's report data inputs are such ports; the derivative's precoder_ready is not.
+    set loads [llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]]
+    if {$loads > 1} {
+      lappend nets $output_net
+    }
   }
   return $nets
 }

@@ -20,7 +20,7 @@ ifneq ($(FLOW_DIR),$(REL13_FLOW_DIR))
 
 .PHONY: rel13-src rel13-synth rel13-place rel13-check-floorplan rel13-early rel13 rel13-signoff rel13-checks \
   rel13-abstract rel13-abstract-fails rel13-placed-ir \
-  rel13-baseline
+  rel13-baseline rel13-global-route rel13-congestion
 
 rel13-src: $(REL13_SRC)/stamp
 
@@ -32,13 +32,25 @@ REL13_RTL_FILES := $(patsubst rtl/%,$(REL13_SRC)/rtl/%,$(RTL_FILES))
 REL13_MAKE = $(MAKE) --no-print-directory THREADS=$(REL13_THREADS) LEVEL_SETTINGS=$(REL13_SETTINGS) \
   FLOW_DIR=$(REL13_FLOW_DIR) VIEWS_DIR=$(REL13_VIEWS_DIR) RTL_DIR=$(REL13_SRC)/rtl TB_DIR=$(REL13_SRC)/tb \
   RTL_FILES="$(REL13_RTL_FILES)" SIGNOFF_CONFIG=$(REL13_CONFIG) CHECK_DIR=$(REL13_DIR)/checks \
-  OUTLINE_LEVEL=cjt_reconstructor_rel12 ACTIVITY_PERIOD_NS=0.833
+  OUTLINE_LEVEL=cjt_reconstructor_rel12 ACTIVITY_PERIOD_NS=0.833 CLK_PERIOD_PS=833
 
 rel13-synth: rel13-src
 	$(REL13_MAKE) synth
 
 rel13-place: rel13-src
 	$(REL13_MAKE) place
+
+# Routing demand at global route, from the guides, inside and outside the logic region, which is release 1.2's:
+# (12.520, 2.160) to (127.762, 73.600) um
+rel13-congestion:
+	@mkdir -p $(REL13_FLOW_DIR)/reports
+	python3 scripts/congestion_map.py --guide $(REL13_FLOW_DIR)/5_3_global_route.guide \
+	  --def $(REL13_FLOW_DIR)/4_3_detail_place.def --region 12.520,2.160,127.762,73.600 \
+	  | tee $(REL13_FLOW_DIR)/reports/congestion_map.txt
+
+# The trial through the tree and global route
+rel13-global-route: rel13-src
+	$(REL13_MAKE) global_route
 
 rel13-check-floorplan: rel13-src
 	$(REL13_MAKE) check-floorplan

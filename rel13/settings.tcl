@@ -27,3 +27,16 @@ for {set bit 0} {$bit < 64} {incr bit} {
 # specification's 32% for the ECO stage.
 set slvt_stage_limit_pct 30
 set slvt_eco_limit_pct 32
+
+# Clock gates
+# A gate that is still late at its largest size takes its clock one tree buffer further up (gate_balance.tcl). In the
+# first trial the gated groups ended from -5.9 to +36.4 ps around the ungated registers after the tree, and the worst
+# path at global route ran from a late lane term group (431 ps) to an early reduction-tree register (339 ps).
+set gate_balance_hoist 1
+
+# SLVT at the repairs
+# The first repair pass keeps every flavour but makes no Vt swap; the second swaps to SLVT where setup still misses.
+# With SLVT barred in the first pass, as the other levels run, the resizer left SLVT out of the second pass as well:
+# on the first trial's tree database the two passes ended at 0.0 ps with no SLVT cell, this order at +10.0 ps with
+# 21 cells swapped (run record Release 1.3, section Trial).
+set slvt_repair_by_swap 1

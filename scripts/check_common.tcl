@@ -6,6 +6,10 @@ set layout_db [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "build
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extract"}]
 set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "cjt_reconstructor"}]
+# A level with another clk period passes it as CLK_PERIOD_PS, and the func SDC reads it as clk_period_ps (release 1.3)
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set ::clk_period_ps $::env(CLK_PERIOD_PS)
+}
 set failures 0
 suppress_message STA 1212
 

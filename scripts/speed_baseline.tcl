@@ -1,10 +1,13 @@
 # Setup at the slow corner of one stage's database at another clk period: failing endpoints by unit and kind, the
 # port interfaces, logic depth and the share of cells on failing paths
 #
-#   env FLOW_DIR=... LEVEL_SETTINGS=... STAGE=synth|placed|final CLK_PERIOD_PS=833 openroad -exit scripts/speed_baseline.tcl
+#   env FLOW_DIR=... LEVEL_SETTINGS=... STAGE=synth|placed|cts_repair|global_route|final CLK_PERIOD_PS=833 \
+#     openroad -exit scripts/speed_baseline.tcl
 #
 # synth reads 1_synth.v with ideal clocks and no wires; placed reads 4_3_detail_place.odb with the placement's wire
-# estimate and ideal clocks; final reads 6_final.odb with its extracted parasitics and the built tree. The func SDC
+# estimate and ideal clocks; cts_repair reads 5_2_cts_repair.odb with the placement's wire estimate and the built
+# tree; global_route reads 5_3_global_route.odb with its guides' wire estimate and the built
+# tree; final reads 6_final.odb with its extracted parasitics and the built tree. The func SDC
 # is read with clk at CLK_PERIOD_PS. A cell is on a failing path when the worst setup slack through its output is
 # negative. The script fails when a stage's inputs are missing or a count comes out empty.
 
@@ -24,6 +27,16 @@ switch $stage {
     if {![file exists $flow_dir/4_3_detail_place.odb]} { fail "speed_baseline: no 4_3_detail_place.odb" }
     read_db $flow_dir/4_3_detail_place.odb
   }
+  cts_repair {
+    if {![file exists $flow_dir/5_2_cts_repair.odb]} { fail "speed_baseline: no 5_2_cts_repair.odb" }
+    read_db $flow_dir/5_2_cts_repair.odb
+    set ::clock_tree_built 1
+  }
+  global_route {
+    if {![file exists $flow_dir/5_3_global_route.odb]} { fail "speed_baseline: no 5_3_global_route.odb" }
+    read_db $flow_dir/5_3_global_route.odb
+    set ::clock_tree_built 1
+  }
   final {
     if {![file exists $flow_dir/6_final.odb]} { fail "speed_baseline: no 6_final.odb" }
     read_db $flow_dir/6_final.odb
@@ -33,9 +46,14 @@ switch $stage {
   default { fail "speed_baseline: unknown stage $stage" }
 }
 read_constraints func
-if {$stage eq "placed"} {
+if {$stage eq "placed" || $stage eq "cts_repair"} {
   set_parasitics_estimate
   estimate_parasitics -placement
+} elseif {$stage eq "global_route"} {
+  # The stage's own guides, read back, give the global-route wire estimate
+  set_parasitics_estimate
+  read_guides $flow_dir/5_3_global_route.guide
+  estimate_parasitics -global_routing
 }
 # With ALL_SLVT=1, every logic cell that has an SLVT twin takes it (flip-flops, clock gates, ties and the tree's
 # buffers keep their flavour), to measure what SLVT on every cell of a cone can give.
@@ -158,6 +176,38 @@ foreach item $worst_paths {
   puts [format "  %8.1f ps depth %3d  %s -> %s" $slack [path_depth $start $end] $start $end]
 }
 
+# The clock network: buffers, inverters and clock gates reached from the clock ports. Its pins carry the slack of the
+# clock paths (a clock gate's output reads about -1 ns), which are no failing data paths.
+proc clock_network_cells {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set nets {}
+  foreach port {clk apb_pclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $cells [$inst getName]]} continue
+      if {![regexp {^(BUF|INV|HB|CKINV|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      dict set cells [$inst getName] 1
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+set clock_cells [clock_network_cells]
+puts "speed_baseline: [dict size $clock_cells] clock network cells left out of the count below"
+
 # Cells on failing paths
 set total 0
 set failing 0
@@ -166,12 +216,16 @@ foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   if {[string match TAP* $cell] || [string match FILL* $cell] || [string match DECAP* $cell]} continue
   incr total
+  if {[dict exists $clock_cells [[sta::sta_to_db_inst $inst] getName]]} continue
   set worst ""
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
     set slack [get_property $pin slack_max]
     if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} { set worst $slack }
   }
   if {$worst ne "" && $worst < 0} {
+    if {$failing < 5} {
+      puts [format "speed_baseline: on a failing path: %s (%s) %.1f ps" [get_full_name $inst] $cell $worst]
+    }
     incr failing
     dict incr failing_by_unit [unit_of [get_full_name $inst]]
   }
