@@ -354,14 +354,16 @@ RELEASE_ARGS := $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
 
-# Release 1.0 first, then the ECOs made on its database; the derivative and release 1.2 beside them, each at its
-# own thread count.
+# Release 1.0 first, then the ECOs made on its database; the derivative and releases 1.2 and 1.3 beside them, each at
+# its own thread count.
 signoff:
-	@mkdir -p build/signoff build/checks $(D16_DIR) $(REL12_DIR)
+	@mkdir -p build/signoff build/checks $(D16_DIR) $(REL12_DIR) $(REL13_DIR)
 	@$(MAKE) --no-print-directory d16-signoff > $(D16_DIR)/make_signoff.log 2>&1 & derivative=$$!; \
 	echo "make signoff: $(D16) runs beside release 1.0, log in $(D16_DIR)/make_signoff.log"; \
 	$(MAKE) --no-print-directory rel12-signoff > $(REL12_DIR)/make_signoff.log 2>&1 & release12=$$!; \
 	echo "make signoff: release 1.2 runs beside release 1.0, log in $(REL12_DIR)/make_signoff.log"; \
+	$(MAKE) --no-print-directory rel13-signoff > $(REL13_DIR)/make_signoff.log 2>&1 & release13=$$!; \
+	echo "make signoff: release 1.3 runs beside release 1.0, log in $(REL13_DIR)/make_signoff.log"; \
 	status=0; \
 	$(MAKE) --no-print-directory final gds views || status=1; \
 	if [ $$status -eq 0 ]; then \
@@ -370,9 +372,12 @@ signoff:
 	  if [ $$status -ne 0 ]; then echo "make signoff: release 1.0 not signed off, see build/signoff/run.log and build/checks/logs"; fi; \
 	  $(MAKE) --no-print-directory eco-signoff || status=1; \
 	  $(MAKE) --no-print-directory rel12-outline-fails || status=1; \
+	  $(MAKE) --no-print-directory rel13-abstract-fails || status=1; \
 	fi; \
 	wait $$derivative || { status=1; echo "make signoff: $(D16) not signed off, see $(D16_DIR)/make_signoff.log"; }; \
 	tail -n 20 $(D16_DIR)/make_signoff.log; \
 	wait $$release12 || { status=1; echo "make signoff: release 1.2 not signed off, see $(REL12_DIR)/make_signoff.log"; }; \
 	tail -n 20 $(REL12_DIR)/make_signoff.log; \
+	wait $$release13 || { status=1; echo "make signoff: release 1.3 not signed off, see $(REL13_DIR)/make_signoff.log"; }; \
+	tail -n 20 $(REL13_DIR)/make_signoff.log; \
 	exit $$status

@@ -50,40 +50,12 @@ if {![dict exists $groups ""]} {
 set target [mean_arrival [dict get $groups ""]]
 puts [format "flow: %d clock gates on clk, ungated registers at %.1f ps on average" [expr {[dict size $groups] - 1}] $target]
 
-# Move a clock gate's clock input to the input net of the tree buffer that drives it; 0 where that driver is no tree
-# buffer (a balance buffer is none)
-proc hoist_gate {inst} {
-  set input [$inst findITerm CLK]
-  set net [$input getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return 0
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match gate_balance_* [$driver getName]]} {
-    return 0
-  }
-  set upper [[$driver findITerm A] getNet]
-  if {$upper eq "NULL"} {
-    return 0
-  }
-  $input disconnect
-  $input connect $upper
-  return 1
-}
-
 # Delay early groups with buffers ahead of their gate, and upsize the gates of late ones
 # The tree builder balances the gated branches only coarsely, and left their registers from 60 ps early to 30 ps
 # late against the ungated ones.
 set inserted 0
 set upsized 0
-set hoisted 0
-set hoisted_gates [dict create]
-set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+set gate_sizes $gate_balance_sizes
 for {set round 1} {$round <= 8} {incr round} {
   set changed 0
   dict for {gate names} $groups {
@@ -111,12 +83,6 @@ for {set round 1} {$round <= 8} {incr round} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $gate_sizes [expr {$size + 1}]]]
         incr upsized
         incr changed
-      } elseif {$gate_balance_hoist && ![dict exists $hoisted_gates $gate] && [hoist_gate $inst]} {
-        dict set hoisted_gates $gate 1
-        # A gate at its largest size that is still late takes its clock one tree buffer further up, where a later
-        # round can delay it again with balance buffers.
-        incr hoisted
-        incr changed
       }
     }
   }
@@ -134,7 +100,4 @@ dict for {gate names} $groups {
 }
 puts [format "flow: %d balance buffers ahead of clock gates, %d gates upsized, gated groups from %+.1f to %+.1f ps\
   around the ungated registers" $inserted $upsized $low $high]
-if {$gate_balance_hoist} {
-  puts "flow: $hoisted clock gates moved one tree buffer up"
-}
 detailed_placement

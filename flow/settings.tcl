@@ -92,8 +92,8 @@ set cts_dummy_loads 1
 # Gated groups of clk are balanced to within the tolerance of the ungated registers' mean arrival at SS.
 set gate_balance_buffer BUFx2_ASAP7_75t_L
 set gate_balance_tolerance 6.0
-# Whether a gate at its largest size that is still late moves its clock input one tree buffer up (0: never)
-set gate_balance_hoist 0
+# The sizes that a late gate steps through, smallest first
+set gate_balance_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 
 # Timing
 # Flow-only margin on input hold in the repair stages, read by the func SDC; INPUT_HOLD_MARGIN overrides it.

@@ -29,10 +29,12 @@ set slvt_stage_limit_pct 30
 set slvt_eco_limit_pct 32
 
 # Clock gates
-# A gate that is still late at its largest size takes its clock one tree buffer further up (gate_balance.tcl). In the
-# first trial the gated groups ended from -5.9 to +36.4 ps around the ungated registers after the tree, and the worst
-# path at global route ran from a late lane term group (431 ps) to an early reduction-tree register (339 ps).
-set gate_balance_hoist 1
+# A gate that is still late at ICGx3 may step to ICGx4. In the first trial the gated groups ended from -5.9 to
+# +36.4 ps around the ungated registers after the tree (release 1.2: +20.6 ps), and the worst path at global route
+# ran from a late lane term group (431 ps) to an early reduction-tree register (339 ps). Moving late gates one tree
+# buffer up instead was tried in the second trial and widened the range to +55.6 ps, with a clk skew of 92.6 ps at
+# SS on the placement estimate against release 1.2's 57.8 ps (run record Release 1.3, section Trial).
+set gate_balance_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 
 # SLVT at the repairs
 # The first repair pass keeps every flavour but makes no Vt swap; the second swaps to SLVT where setup still misses.
