@@ -2162,9 +2162,9 @@ Baseline) lists the reports. In short:
      - -31.6 ps
      - -58.5 ps
      - +29.1 ps
-   * - Cells on failing paths
-     - 3.0%
-     - 10.3%
+   * - Cells on failing paths (clock network aside)
+     - 2.8%
+     - 9.7%
      - 0.2%
 
 The other failing cones (the lanes' terms, the reduction tree, the normalizer's product, the sequencer and the basis
@@ -2229,8 +2229,11 @@ Vt plan
 
 Synthesis maps LVT only, with the new period as its delay target (``abc_delay_target``). RVT joins at the layout
 stages as in release 1.2, for power recovery. SLVT enters only at the repair stages and only on logic cells:
-``repair_setup_and_hold`` repairs setup in LVT first and gives SLVT to the paths that LVT cannot close, then repairs
-hold with LVT buffers. Flip-flops, clock gates, ties and the clock tree stay LVT. Each stage that can add SLVT (resize,
+``repair_setup_and_hold`` repairs setup first without any Vt swap (sizing, buffering, pin swaps), then swaps cells to
+SLVT on the paths that still miss (``slvt_repair_by_swap``), then repairs hold. Releases 1.0 to 1.2 bar SLVT in the
+first pass and lift the bar for the second, but the resizer keeps the cells that it may use from its first repair in a
+session, so their second pass never swapped a cell to SLVT; on release 1.3's first trial that order ended at 0.0 ps
+and the grade's at +10.0 ps (run record Release 1.3, section Trial). Flip-flops, clock gates, ties and the clock tree stay LVT. Each stage that can add SLVT (resize,
 tree repair, global route) counts the SLVT share of the placed cells and fails above 30%
 (``slvt_stage_limit_pct``), which leaves 2 points of the 32% limit to the ECO stage, which fails above 32%
 (``slvt_eco_limit_pct``). Power recovery runs at global route as in release 1.2, with a setup floor of +10 ps
@@ -2239,7 +2242,11 @@ the tree and at global route work to +10 ps.
 
 The report inputs and ``precoder_ready`` are listed in ``hold_free_ports``: the hold repairs leave their port nets and
 port buffers' outputs alone, and the func SDC gives them no flow hold margin (``-min 0``), so that no hold delay lands
-on their trunks.
+on their trunks. A port buffer with a single load has no branches, and its output net is the whole path to its
+register; for those (the 64 ``report_data`` bits) the repairs leave only the port net alone. On the first trial the
+held output nets left ``report_data`` to ``word_data`` at -22.1 ps of hold at FF after the tree, with nowhere to put
+a delay. The ECO stage puts a buffer ahead of any register pin that hold still misses after its repair, branches of a
+held net included.
 
 Grid in the east strip
 ----------------------
@@ -2249,3 +2256,61 @@ stop below the keep-out and which are therefore fed from the south alone. The gr
 settled at the floorplan: ``make rel13-placed-ir`` simulates the workload at 0.833 ns on the placed netlist and runs
 the project's IR estimate (``flow/views_power.tcl`` with ``POWER_STAGE=placed``) on the placed database, fed at the 27
 M9 strap ends of each rail. The bound is 2.7%. The M9 straps and the LEF's pins do not change.
+
+On the placed database of commit def0828 the estimate read 14.5 mV (2.07%) on VDD and 15.3 mV (2.19%) on VSS at
+35.8 mW (``build/rel13/flow/reports/placed_ir_drop_TT.txt``). The worst node of each rail lies at the northern subband
+buffer, under the column's M9 straps, not in the east strip, where the worst node reads 13.8 mV on VDD and 13.6 mV on
+VSS. Both rails are within 2.7%, so no M8 strap was added and the grid is release 1.2's. The placed estimate has no
+clock tree (0.58 mW of clock power against about 4 mW after the tree); the sign-off configuration's ``ir`` check on
+the routed database, fed at the same strap ends, is the figure that counts (section Targets of release 1.3).
+
+Targets of release 1.3
+----------------------
+
+``signoff/cjt_reconstructor_rel13.toml`` includes the locked limits of the grade, whose goal bounds the die to
+17,638 um\ :sup:`2`, and adds the level's own goals. Its ``ir`` check feeds each rail at the 27 ends of its M9 straps,
+the points of release 1.2, whose straps the grade keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Target
+     - Bound
+     - Derivation or check
+   * - Every locked limit and the release bars
+     - SIGNOFF PASS
+     - Nothing pending
+   * - Setup at SS, ``clk`` 0.833 ns, ports included
+     - at least 0
+     - The locked limit
+   * - ``hold_slack_ns`` at FF
+     - 0.005
+     - Release 1.2's goal of +5.0 ps
+   * - ``die_area_um2`` and the abstract
+     - 17,638
+     - The locked goal; the views' LEF has release 1.2's size, pins and pin shapes (``make rel13-abstract``, seen to
+       fail on release 1.1's LEF by ``make rel13-abstract-fails``)
+   * - SLVT share
+     - 32%
+     - The project's SLVT check on the final netlist; the stages that can add SLVT stop above 30%, which
+       ``make rel13-slvt-bound-fails`` sees fail on a bound below the share
+   * - ``power_mw`` on the workload at TT
+     - 45.0
+     - Release 1.2's 37.02 mW with all but the assumed 12 mW of macro power scaled by 1.2, plus 10%
+   * - Static IR drop, fed at the strap ends
+     - 3% per rail
+     - The locked limit
+   * - Latency, basis-table read to accumulator
+     - 16 cycles
+     - 14 (15 for a two-pass port), asserted by ``a_port_latency`` in the RTL during every bench run
+   * - Cycles per full report
+     - 8,200
+     - The locked goal with 12 lanes
+   * - ``clk`` skew, project clock-tree check
+     - 50 ps at SS, 30 ps at FF
+     - As release 1.x
+
+The project's checks run on release 1.3 as on release 1.2, with ``CLK_PERIOD_PS=833`` so that the checks that read
+the func SDC take the grade's period: scan shift, four-state, SLVT share, outline (release 1.2's entry), abstract,
+clock tree, clock slew, throughput, keep-out and flat parent of two instances at SS and FF.

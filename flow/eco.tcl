@@ -154,13 +154,16 @@ if {$step eq "repair"} {
   repair_setup_and_hold $setup_margin $hold_margin $buffer_percent
 
   # Mend what the hold repair left
-  # repair_timing -hold can leave a few endpoints (RSZ-0064), so each gets a buffer ahead of its pin, where setup
-  # has 25 ps to spare (the setup margin and about a BUFx2 at SS).
+  # repair_timing -hold can leave a few endpoints (RSZ-0064), so each endpoint below the level's hold floor
+  # (eco_hold_floor, 0 unless a level's goal asks more) gets a buffer ahead of its pin, where setup has 25 ps to
+  # spare (the setup margin and about a BUFx2 at SS). The hold repair leaves the trunks of hold_free_ports alone, so
+  # a register on such a trunk is mended here: in release 1.3's first full run, report_first and report_last to the
+  # word registers stayed at +0.7 ps in func and -14.0 ps in shift at FF after two rounds.
   set short_pins {}
   foreach corner [list $fast_corner $slow_corner] {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 \
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_hold_floor -group_path_count 1000 \
         -endpoint_path_count 1] {
-      if {[$path slack] < 0} {
+      if {[$path slack] < $eco_hold_floor} {
         lappend short_pins [get_full_name [$path pin]]
       }
     }
@@ -169,7 +172,7 @@ if {$step eq "repair"} {
   set mended 0
   foreach name [lsort -unique $short_pins] {
     set pin [get_pins $name]
-    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < $setup_margin + 20} continue
+    if {[get_property $pin slack_min] >= $eco_hold_floor || [get_property $pin slack_max] < $setup_margin + 20} continue
     insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
     incr mended
   }

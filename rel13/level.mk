@@ -20,7 +20,8 @@ ifneq ($(FLOW_DIR),$(REL13_FLOW_DIR))
 
 .PHONY: rel13-src rel13-synth rel13-place rel13-check-floorplan rel13-early rel13 rel13-signoff rel13-checks \
   rel13-abstract rel13-abstract-fails rel13-placed-ir \
-  rel13-baseline rel13-global-route rel13-congestion
+  rel13-baseline rel13-global-route rel13-congestion \
+  rel13-slvt-bound-fails
 
 rel13-src: $(REL13_SRC)/stamp
 
@@ -70,6 +71,19 @@ rel13-baseline: $(REL12_FLOW_DIR)/6_final.odb
 	  grep -E "^speed_baseline: (setup|[0-9]+ endpoints|[0-9]+ of|port)" $$log; \
 	done
 
+# The stages' SLVT bound must fail on a bound below the share: the global-route database holds SLVT cells, and a
+# bound of 0.01% is below any share of one cell or more in 56,000.
+REL13_SLVT_FAIL_LOG := $(REL13_DIR)/checks/logs/slvt_bound_fails.log
+
+rel13-slvt-bound-fails: $(REL13_FLOW_DIR)/5_3_global_route.odb
+	@mkdir -p $(dir $(REL13_SLVT_FAIL_LOG))
+	@if env FLOW_DIR=$(REL13_FLOW_DIR) LEVEL_SETTINGS=$(REL13_SETTINGS) STAGE_DB=5_3_global_route LIMIT_PCT=0.01 \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/slvt_bound.tcl > $(REL13_SLVT_FAIL_LOG) 2>&1; then \
+	  echo "rel13 slvt bound: the bound passed below the share, so it proves nothing"; exit 1; \
+	elif grep -q "FLOW FAIL: slvt share at 5_3_global_route: [0-9]* of [0-9]* cells, .* against 0.01%" $(REL13_SLVT_FAIL_LOG); then \
+	  echo "rel13 slvt bound: the bound fails above 0.01%, as it must"; grep "FLOW FAIL" $(REL13_SLVT_FAIL_LOG); \
+	else echo "rel13 slvt bound: the check stopped without the expected failure"; tail -n 5 $(REL13_SLVT_FAIL_LOG); exit 1; fi
+
 # The grid's IR drop at placement, fed at the strap ends with the 0.833 ns workload
 rel13-placed-ir: rel13-place
 	$(REL13_MAKE) placed-ir
@@ -95,6 +109,7 @@ rel13-checks: rel13-src
 	$(REL13_MAKE) THROUGHPUT_ARGS="--log build/signoff/cjt_reconstructor_rel13/bench/run.test=workload.log" project-checks \
 	  || status=1; \
 	$(MAKE) --no-print-directory rel13-abstract || status=1; \
+	$(MAKE) --no-print-directory rel13-slvt-bound-fails || status=1; \
 	exit $$status
 
 # The abstract: the views' LEF has release 1.2's size, pins and pin shapes. The reference was written by

@@ -1,0 +1,315 @@
+Release 1.3: the 1.2 GHz speed grade
+====================================
+
+This record takes release 1.2 to release 1.3: the same design and abstract closed with ``clk`` at 0.833 ns in
+``func`` (specification, section Release 1.3). Every figure names the run that made it. Release 1.2's figures come
+from its databases of the release run of commit 5a7401d (``make signoff THREADS=8 RELEASE=1`` from a clean clone),
+which the development build holds.
+
+Baseline
+--------
+
+``make rel13-baseline`` (``scripts/speed_baseline.tcl``, commit 2145604 and later) times release 1.2's databases at
+0.833 ns at SS: the synthesis netlist with ideal clocks and no wires, the placed database with the placement's wire
+estimate and ideal clocks, the final database with its extracted parasitics and built tree, and the final database
+again with SLVT on every logic cell that has an SLVT twin (47,616 cells; flip-flops, clock gates, ties and the tree
+keep their flavour). The logs are ``build/rel13/baseline/*.log``. A cell counts as on a failing path when the worst
+setup slack through its output is negative; the clock network (935 cells on the final database) is left out, since
+its pins carry the clock paths' slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 0.833 ns, SS
+     - Synthesis
+     - Placed
+     - Final
+     - Final, all logic SLVT
+   * - Setup WNS, TNS
+     - -42.7, -157.3 ps
+     - -143.9, -8,922 ps
+     - -126.8, -35,418 ps
+     - -51.4, -2,019 ps
+   * - Failing endpoints
+     - 9
+     - 223
+     - 614
+     - 50
+   * - Endpoints below -100 ps, -50 ps, -25 ps
+     - 0, 0, 2
+     - 6, 56, 152
+     - 96, 347, 472
+     - 0, 4, 44
+   * - Cells on failing paths
+     - 348 (0.6%)
+     - 1,485 (2.8%)
+     - 5,334 (9.7%)
+     - 105 (0.2%)
+
+Failing endpoints of the final database by unit and kind (count, worst slack, worst path):
+
+.. code-block:: text
+
+   (port) | to output precoder_valid              1    -58.5  precoder_valid <- u_core_reset.u_sync.q_reg/QN
+   u_basis_builder | register to register        15    -98.3  quotient[0][11] <- step_remainder[0][0]
+   u_datapath.lanes | register to register      171   -123.5  lanes[5].term_i[16] <- lanes[5].product_i_sum[1]
+   u_datapath.power_accumulator | reg to reg     56   -126.8  square[30] <- carry_q[12]
+   u_datapath.tree | register to register        43   -118.6  port_q[15] <- carry_q[3]
+   u_normalizer | from input precoder_ready      62   -122.6  precoder_data[29] <- precoder_ready
+   u_normalizer | register to register           56   -107.8  rsqrt.product[37] <- rsqrt.partial_carry[8]
+   u_report_queue | from input report_first       1    -52.0  ready_register <- report_first
+   u_sequencer | register to register            24   -105.8  issue_subband_last <- trp[0]
+   u_unpacker | register to register            185   -120.3  u_parser.beams[31] <- u_parser.state[0]
+
+The same at the final database with all logic SLVT, every endpoint below +60 ps:
+
+.. code-block:: text
+
+   (port) | to output precoder_valid              1     29.1
+   u_basis_builder | register to register         2     33.6  quotient[0][11] <- step_remainder[0][0]
+   u_datapath.power_accumulator | reg to reg     12     21.1  square[30] <- carry_q[12]
+   u_normalizer | from input precoder_ready      62    -51.4  precoder_data[2] <- precoder_ready
+   u_normalizer | register to register            3     41.8  rsqrt.product[37] <- rsqrt.partial_carry[8]
+   u_unpacker | register to register             31      0.7  u_parser.beams[20] <- u_parser.state[0]
+
+Worst path of the final database, arrival against required time (``final.log``, OpenSTA's full report, times in ps):
+the power accumulator's square, 20 cells after the launching flip-flop (``MAJx2``, ``XNOR2x1``, ``OR5x1``,
+``AND4x1``, ``OA221x2``, ``AO221x1`` and the like, 21 to 59 ps each).
+
+.. code-block:: text
+
+   launch clock at carry_q[12]/CLK                  319.9
+   clock-to-output (QN)                              85.6    405.5
+   20 cells of logic and wire                       796.3   1201.8  data arrival
+   capture clock at square[30]/CLK           833 + 280.6   1113.6
+   uncertainty, reconvergence pessimism      -30.0, +24.8   1108.3
+   setup                                            -33.3   1075.0  data required
+   slack                                                    -126.8
+
+The path has 683 ps between the launching flip-flop's clock-to-output and the capturing flip-flop's setup, with the
+clocks and uncertainty taken, about the 680 ps that the specification gives. The lanes' worst path (-123.5 ps) is a
+ripple of 15 ``MAJx2`` cells, eight of them RVT from release 1.2's power recovery.
+
+Logic depth of the worst paths on the final database (cells after the launching flip-flop or port): squares 20, lane
+term 17, parser 16, tree 19, normalizer product 20, basis builder 21; ``precoder_ready`` 7 cells to the output stage,
+``report_first`` 9 cells to the ready register, the ``precoder_valid`` mask 6 cells from the reset synchronizer.
+
+Port interfaces at 0.833 ns (worst path of each, from the mean clock edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Synthesis
+     - Placed
+     - Final
+     - Final, all SLVT
+     - Cause at the final database
+   * - Report inputs
+     - +196.2
+     - +137.8
+     - -52.0
+     - +74.0
+     - ``report_first`` through 9 cells of framing logic to ``ready_register``
+   * - ``report_ready``
+     - +271.8
+     - +166.6
+     - +106.1
+     - +194.7
+     - The ready register masked by the core reset, 3 cells
+   * - Precoder outputs
+     - +124.0
+     - -31.6
+     - -58.5
+     - +29.1
+     - ``precoder_valid`` is ``output_valid & !core_rst``: the reset synchronizer's output crosses the die
+   * - ``precoder_ready``
+     - +130.0
+     - -35.8
+     - -122.6
+     - -51.4
+     - Fanout to the 64-bit output register's enable and the skid logic, 7 cells
+   * - Scan inputs 0 to 6, func
+     - no scan yet
+     - +216.1
+     - +41.9
+     - +87.3
+     - Static in ``func``; 500 ps budgets
+   * - Scan outputs 0 to 6, func
+     - no scan yet
+     - +48.7
+     - +20.9
+     - +65.9
+     - As above
+   * - Scan input and output 7 (APB budget)
+     - no scan yet
+     - +4,905.5, +4,847.0
+     - +4,803.2, +4,819.4
+     - +4,853.2, +4,842.8
+     - 5 ns budgets
+
+RTL decision
+------------
+
+One decision for cones and ports together, from the final database with all logic SLVT:
+
+- The cones that close with more than 30 ps to spare with SLVT on their cells (lanes, tree, sequencer, basis builder
+  at +33.6 ps, normalizer product at +41.8 ps) stay as they are: the flow may give SLVT to their cells.
+- The squares keep +21.1 ps and the parser's field enables +0.7 ps with SLVT on every logic cell. The flow gives SLVT
+  to a share of a cone only, and the specification keeps 2 points of the 32% for the ECO stage, so both are cut:
+  ``rel13/1_power_accumulator.patch`` (squares over three cycles, accumulate in cycle 14) and
+  ``rel13/2_report_parser.patch`` (a readiness comparison for each field width, beside the state decode).
+- ``precoder_ready`` misses by 51.4 ps with SLVT on every cell, so it is fixed at its cause:
+  ``rel13/3_precoder_port.patch`` makes it the select of one multiplexer ahead of each output-stage register, and
+  takes ``precoder_valid`` straight from a register whose reset mask comes a cycle ahead from a third stage of the
+  core reset synchronizer.
+- The report inputs and the ``precoder_valid`` mask close with SLVT on their cones, but the specification asks for
+  registers or a few gates at the pins, so ``rel13/4_report_framing.patch`` precomputes the framing registers' next
+  values for the eight values of the three framing inputs, and the precoder patch above registers the valid.
+
+Each patch header quotes the report line that calls for it. ``report_ready`` (+106.1 ps) is left as it is.
+
+Function of the patched sources
+-------------------------------
+
+``signoff run signoff/cjt_reconstructor_rel13.toml --only lock,design,bench,coverage,mutants`` on the patched sources
+(commit def0828's patches; log ``/var/cache`` scratch folder, not kept):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 50 s
+   PASS  mutants      2 of 2 items passed, 94 s
+           note: survivor 26 (all): cjt_unpacker.sv:73: 'core_rst || parse_valid || parser_active' stuck at 1,
+           in the logic of u_unpacker.u_gate.enable
+   figures: bench_lanes=12 bench_report_cycles=7296
+
+The locked benches pass unchanged with release 1.1's patch, and the workload figure stays at 7,296 cycles a report.
+The one survivor of the default draw is release 1.1's, the unpacker's clock-gate enable, which changes no output. The
+latency moved by one cycle: ``a_port_latency`` (bound 17 to ``power_valid``) held in every run, and the new
+``a_precoder_valid`` (the registered valid equals ``output_valid & !core_rst``) held in every run.
+
+Mutants of the changed modules. The default draw and four more seeds (``--seed 1`` to ``4``, ``--only mutants``) drew
+17, 15, 17, 17 and 23 mutants in the seven changed files (``cjt_power_accumulator``, ``cjt_report_parser``,
+``cjt_normalizer``, ``cjt_reset_sync``, ``cjt_reconstructor``, ``cjt_apb_regs``, ``cjt_report_queue``). Every draw
+passed both bars. In the changed files, 78 were caught, 3 were proved to change no output, and 8 survived:
+
+- seed 2: ``cjt_report_parser.sv`` ``window_count >= 7'd7`` stuck at 1 in ``ready_7`` (a new line): the window holds
+  fewer than 7 bits with no refill pending only past the last word of a report, which the benches never reach with
+  a field pending. The same mutant of release 1.2's single comparison would survive the same way. Also
+  ``drop_slot`` stuck at 1 in the report queue's ``release_slot`` and ``access`` stuck at 1 in ``cjt_apb_regs``
+  (unchanged lines).
+- seed 3: the reset value of ``precoder_last`` inverted (a line that the patch rewrote, with release 1.2's value):
+  ``precoder_last`` is then 1 while ``precoder_valid`` is 0 during a reset, and no bench judges ``precoder_last``
+  outside a valid beat. Also ``partial_i_sum[5]`` stuck at 0 in the normalizer's product (unchanged) and
+  ``store_write_enable`` stuck at 0 in the parser's ``active`` (unchanged).
+- seed 4: the condition of ``older_slot``'s reset inverted in the report queue and ``apb_rst`` stuck at 1 in the APB
+  read data (unchanged lines).
+
+No test was added for them: the locked benches cannot change, and a project bench counts for the mutant check only
+outside a release. They are listed as weaknesses in the README.
+
+``rtl`` and ``equiv`` prove the netlist against the patched RTL in the full sign-off run below.
+
+Trial to global route
+---------------------
+
+Each trial ran ``make rel13-global-route`` (8 threads) on release 1.2's floorplan, whose outline, pins and macro
+places the level keeps. Synthesis and placement were the same in all three (commit def0828's sources and settings;
+later trials restarted from the tree stage).
+
+Placement. The synthesized netlist meets 0.833 ns with ideal clocks after the resize stage's repair, with no SLVT
+cell: +4.8 ps at SS (``build/rel13/trial/placed.log``, ``scripts/speed_baseline.tcl STAGE=placed``), the worst
+endpoint being ``precoder_ready`` to ``precoder_valid_reg``. The power accumulator's worst endpoint stands at +58.3
+ps and no register path is below +58 ps. The floorplan check passes: die 156.276 x 112.860 um (17,637.3
+um\ :sup:`2`), 60.69% utilization at floorplan. ``doc/images/rel13_placed.png`` is the placed picture.
+
+.. image:: ../doc/images/rel13_placed.png
+   :width: 600
+
+Port slacks at SS by stage (worst path of each interface; placed: ideal clocks, placement wires; tree: placement
+wires at the platform's clock RC; global route: the stage's guides):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Placed
+     - After tree repair
+     - Global route
+   * - Report inputs
+     - +118.9
+     - +73.8
+     - +97.5
+   * - ``report_ready``
+     - +174.3
+     - +160.4
+     - +177.6
+   * - Precoder outputs
+     - +53.7
+     - +50.4
+     - +71.1
+   * - ``precoder_ready``
+     - +4.8
+     - +12.1
+     - +83.8
+   * - Scan inputs 0 to 6
+     - +212.5
+     - +27.5
+     - +27.8
+   * - Scan outputs 0 to 6
+     - +56.9
+     - +3.0
+     - +35.2
+
+Trial 1 (commit def0828). After the tree the repair reached +1.7 ps at SS with one SLVT cell, and hold stayed at
+-21.7 ps at FF on ``report_data`` to ``word_data``: the held port buffer output was the whole path, so the repair had
+nowhere to put a delay. Clock gate balance left the gated groups from -5.9 to +36.4 ps around the ungated registers
+(release 1.2: -5.6 to +20.6 ps). At global route, before repair, the worst path ran from a late lane term group
+(clock at 431 ps) to an early reduction-tree register (339 ps), -30.6 ps; after the repair setup stood at -12.5 ps,
+again with one SLVT cell. Global route had no overflow (M2 44.7%, M3 33.2% used, 351,430 um of wire).
+
+Why no SLVT. On trial 1's tree database, routed globally in a scratch session and repaired to a 10 ps margin at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order of the repair
+     - After the first pass
+     - After the second pass
+     - Cells swapped to SLVT
+   * - SLVT allowed from the start, one pass
+     - +10.1 ps
+     -
+     - 26
+   * - SLVT barred, then allowed (the flow of releases 1.0 to 1.2)
+     - 0.0 ps
+     - 0.0 ps
+     - 0
+   * - Every flavour allowed, no Vt swap, then Vt swaps
+     - -2.7 ps
+     - +10.0 ps
+     - 21
+
+From -17.6 ps before repair. The resizer keeps the cells that it may use from its first repair in a session, so a
+first pass with SLVT barred leaves SLVT out of the second. Release 1.3 uses the third order (``slvt_repair_by_swap``).
+Releases 1.0 to 1.2 and the derivative keep theirs; their SLVT share of 0% comes from it.
+
+Trial 2 (the third order, branch hold on single-load port buffers, and late gates moved one tree buffer up). Moving
+52 late gates up widened the gated groups to +55.6 ps, and ``scripts/clock_tree.tcl`` on the tree database with
+placement wires read a clk skew of 92.6 ps at SS and 72.2 ps at FF, port registers from -30.8 to +53.2 ps around the
+mean (release 1.2's tree database, same method: 57.8 ps at SS). The gate move was dropped. Setup reached +10.4 ps at
+global route with 7 SLVT cells; hold -16.3 ps at FF on ``report_last`` to ``word_last``, a load of a held net with
+several loads, which the ECO stage's buffer ahead of the pin answers.
+
+Trial 3 (commit cc38c5d: the gate move dropped, late gates may step to ICGx4). The gated groups ended from -5.9 to
++37.3 ps; 179 upsizing steps (123 in trial 1) did not move the late groups, whose delay sits in the two buffer levels below each
+gate. Skew on the tree database with placement wires: 64.8 ps at SS and 45.5 ps at FF, port registers from -25.0 to
++26.3 ps. The tree builder's ``-balance_levels`` is obsolete in the installed OpenROAD (CTS-0132) and was not used.
+After the tree: +11.9 ps at SS with 3 SLVT cells. At global route: no overflow (M2 44.7%, M3 33.3%), setup +10.1 ps
+after power recovery and -3.1 ps at SS after the second hold repair (one endpoint), hold +6.3 ps at FF, 92 SLVT cells
+(0.16%) and 7,148 RVT (12.7%). Routing demand in the logic region (``make rel13-congestion``): M2 39.7% on average and
+67.8% in the worst 5.7 um tile, M3 34.6% and 67.8%. With no overflow and timing within 5% of the period, ports
+included, detailed routing started from this database.
