@@ -296,11 +296,44 @@ if {$step eq "repair"} {
   }
 
   # Count the router's violations
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
+  # Where the routing leaves violations, the wires of the signal nets that they name are removed and routed again,
+  # twice at most. Release 1.3's second ECO round left two M2 shorts beside the west pins.
+  proc eco_violations {drc_report} {
+    set violations 0
+    set nets {}
+    if {[file exists $drc_report]} {
+      set channel [open $drc_report]
+      set text [read $channel]
+      close $channel
+      set violations [regexp -all -line {^\s*violation type:} $text]
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $nets} {
+          lappend nets $name
+        }
+      }
+    }
+    return [list $violations $nets]
+  }
+  lassign [eco_violations $drc_report] violations violating_nets
+  for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+    set cleared 0
+    foreach name $violating_nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      if {$name ni $rerouted} {
+        lappend rerouted $name
+      }
+    }
+    puts "flow: eco routing left $violations violations; $cleared of their nets routed again"
+    if {$cleared == 0} break
+    if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      fail "detailed routing of the ECO stopped: $message"
+    }
+    lassign [eco_violations $drc_report] violations violating_nets
   }
   puts "flow: eco routing left $violations violations"
   check_antennas -report_file $report_dir/eco_antennas.txt
