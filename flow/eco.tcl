@@ -173,7 +173,11 @@ if {$step eq "repair"} {
   foreach name [lsort -unique $short_pins] {
     set pin [get_pins $name]
     if {[get_property $pin slack_min] >= $eco_hold_floor || [get_property $pin slack_max] < $setup_margin + 20} continue
-    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+    # eco_mend_depth buffers in a row ahead of the pin (1 unless a level sets more)
+    for {set depth 0} {$depth < $eco_mend_depth} {incr depth} {
+      set suffix [expr {$depth == 0 ? $mended : "${mended}_$depth"}]
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name eco_hold_$suffix -net_name eco_hold_net_$suffix
+    }
     incr mended
   }
   unset_dont_use [get_lib_cells */*_75t_SL]

@@ -101,6 +101,8 @@ set repair_input_hold_margin [expr {[info exists ::env(INPUT_HOLD_MARGIN)] ? $::
 set route_hold_margin 8
 # Hold floor of the ECO stage at either corner, in ps: sign-off's bound of 0 unless a level's goal asks more
 set eco_hold_floor 0
+# Buffers in a row that the ECO stage puts ahead of a pin that its hold repair left short
+set eco_mend_depth 1
 # Setup margins of the repairs after the tree and at global route, in ps
 set cts_setup_margin 10
 set route_setup_margin 5

@@ -42,3 +42,10 @@ set gate_balance_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L IC
 # on the first trial's tree database the two passes ended at 0.0 ps with no SLVT cell, this order at +10.0 ps with
 # 21 cells swapped (run record Release 1.3, section Trial).
 set slvt_repair_by_swap 1
+
+# ECO stage
+# A pin that the hold repair leaves short gets two buffers ahead of it. In the third full run one buffer took
+# report_first and report_last to the word registers from +0.7 to +10.0 ps in func but only from -14.0 to -2.3 ps in
+# shift at FF, and the second round, which then repaired shift, left two M2 shorts at its new hold buffers beside the
+# west pins that routing them again did not clear.
+set eco_mend_depth 2
