@@ -3,7 +3,7 @@
 #   env FLOW_DIR=... LEVEL_SETTINGS=... MODE=func openroad -exit scripts/hold_classes.tcl
 #
 # Each endpoint's worst hold path falls into one class: an input port starts it, an output port ends it, an SRAM pin
-# ends it, a scan input (SI) ends it, or a register both starts it and ends it at D. For each class the script counts
+# ends it, a clock gate's enable ends it, a scan input (SI) ends it, or a register both starts it and ends it at D. For each class the script counts
 # the endpoints below 40, 20, 10 and 5 ps and prints the worst path in full, clock paths expanded. It fails on any
 # endpoint that fits no class, and on a path list that reaches its own length limit.
 
@@ -22,7 +22,7 @@ if {[llength $paths] >= $limit} {
   fail "hold_classes: $limit paths below 40 ps, the list may be cut short"
 }
 set bounds {40 20 10 5}
-set classes {"input port" "output port" "SRAM input" "scan input" "register to register"}
+set classes {"input port" "output port" "SRAM input" "scan input" "clock gate enable" "register to register"}
 foreach class $classes {
   dict set counts $class [lrepeat [llength $bounds] 0]
   dict set worst $class {}
@@ -39,6 +39,8 @@ foreach path $paths {
     set class "output port"
   } elseif {[string match fake* [[$end_inst cell] name]]} {
     set class "SRAM input"
+  } elseif {[string match ICG* [[$end_inst cell] name]]} {
+    set class "clock gate enable"
   } elseif {[regexp {/SI$} $end_name]} {
     set class "scan input"
   } elseif {[regexp {/D$} $end_name]} {
@@ -74,6 +76,10 @@ foreach class $classes {
   set known [dict get $worst $class]
   if {$known eq ""} continue
   puts "\nhold_classes: worst $class path"
-  report_checks -path_delay min -to [get_pins [lindex $known 2]] -format full_clock_expanded \
+  set to [get_pins -quiet [lindex $known 2]]
+  if {$to eq ""} {
+    set to [get_ports [lindex $known 2]]
+  }
+  report_checks -path_delay min -to $to -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1
 }
