@@ -30,7 +30,9 @@ define run_stage
 	@$(if $(TIMER),cat $(FLOW_DIR)/logs/$(1).time | tee -a $(FLOW_DIR)/logs/runtime.txt)
 endef
 
-COMMON := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)
+# Files that a level's settings read besides themselves (LEVEL_INPUTS)
+LEVEL_INPUTS ?=
+COMMON := flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS) $(LEVEL_INPUTS)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: lib synth scan floorplan tapcell pdn global_place resize detail_place place check-floorplan flow-clean \

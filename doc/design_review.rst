@@ -19,7 +19,9 @@ for release. Their status is that of the release run of commit 481eef1, which re
 development run of commit b011107. Rows R1 to R4 come from the review of release 1.2, release 1.1's design in a 60%
 outline with its tie cells and leakage recovered (Specification, section Release 1.2). Their status is that of the
 release run of commit 5a7401d, which repeated the development run of commit 282390c (run record Release 1.2:
-outline, tie cells and power recovery).
+outline, tie cells and power recovery). Rows S1 to S4 come from the review of release 1.3, release 1.2's design at
+0.833 ns in release 1.2's abstract (Specification, section Release 1.3). Their status is that of the development run
+of commit 220a2af and of the later runs that the run record Release 1.3 names; release 1.3 has no release run yet.
 
 .. list-table::
    :header-rows: 1
@@ -335,4 +337,57 @@ outline, tie cells and power recovery).
      - passes: 221 tie cells against 3,954, on 448 SRAM pins (largest fanout 4), 168 flip-flop inputs (7), no gate
        input and 10 ports (1). Signoff's ``drc`` passes; ``antenna`` has nothing to judge, since ASAP7 has no
        antenna rules
-
+   * - S1
+     - Port paths fail at 0.833 ns on the fixed pins: the budgets are absolute, so each port path loses 167 ps, and
+       release 1.2's report inputs, precoder outputs and ``precoder_ready`` come to -51.9, -58.6 and -122.5 ps.
+     - high
+     - One RTL decision for cones and ports: the report inputs select precomputed framing values through a
+       multiplexer at the west pins, ``precoder_valid`` comes straight from a register, ``precoder_ready`` only
+       selects between two next values of each output-stage register. The inputs are in ``hold_free_ports`` with no
+       flow hold margin, and a single-load port buffer leaves its output net to the repair
+     - Port budgets at SS at 0.833 ns on release 1.2's databases, then after placement, tree repair and global route
+       (``scripts/speed_baseline.tcl``), at sign-off from the views' port budgets, and the input-port class of
+       ``scripts/hold_classes.tcl`` at FF
+     - open: at 0.833 ns release 1.2's final database reads -52.0, -58.5 and -122.6 ps; after the RTL changes the
+       placed database reads +118.9, +53.7 and +4.8 ps, the tree database +73.8, +50.4 and +12.1 ps, global route
+       +97.5, +71.1 and +83.8 ps, and the views of the run of 220a2af +48.5, +88.3 and +15.5 ps at SS. Input ports
+       hold +20.2 ps at FF by ``scripts/hold_classes.tcl``. That layout's pins were not release 1.2's, so the
+       figures are to be taken again on the layout with fixed pins (run record Release 1.3)
+   * - S2
+     - The outline fallback breaks the slot and relaxes the goal: release 1.1's outline does not fit the slot drawn
+       for release 1.2, its pins are elsewhere and the strap-end feed points no longer match.
+     - high
+     - No fallback: release 1.2's outline, pins, macro places and grid are the level's (it sources release 1.2's
+       settings), the locked die-area goal is 17,638 um\ :sup:`2`, and fill and congestion are answered inside the
+       outline
+     - The floorplan and outline checks on every release 1.3 build, and the abstract check (``make rel13-abstract``)
+       against release 1.2's LEF, seen to fail on release 1.1's LEF (``make rel13-abstract-fails``)
+     - open: the outline and floorplan checks pass on every release 1.3 build (17,637.3 um\ :sup:`2`,
+       60.69% at floorplan), and the abstract check fails on release 1.1's LEF as it must. It also failed on the
+       run of 220a2af: the pin placer had moved the pins. ``fixed_pins_file`` now places all 246 signal pins at
+       release 1.2's positions and checks each; the layout with them is not yet complete
+   * - S3
+     - The IR margin is spent where the new cells go: release 1.2's worst node lies east of the subband column under
+       two M9 straps fed from their south ends only, and scaled by cell power the drop there reaches about 3.1%.
+     - medium
+     - The grid is settled at the floorplan: the project's IR estimate, fed at the strap ends with the 0.833 ns
+       workload, runs on the placed database (``make rel13-placed-ir``), and M8 straps would be added across the east
+       strip until it reads at most 2.7%. M9 straps and LEF pins unchanged
+     - The IR estimate at placement, and ``signoff run --only power,ir`` with its own ``--out`` on the first routed
+       database
+     - passes: the placed estimate read 2.07% on VDD and 2.19% on VSS, with the worst node at the northern subband
+       buffer rather than in the east strip, so no M8 strap was added. ``--only power,ir`` on the first routed
+       database gave 42.07 mW but could not count the current of cells that only the final stage connects; the full
+       sign-off run read 2.64% (18.5 mV) on the final database of 220a2af
+   * - S4
+     - The path budget was overstated by about 100 ps: uncertainty, the scan flip-flop's clock-to-output, setup and
+       the late derate leave about 680 ps at 0.833 ns, not 780.
+     - low
+     - Figures corrected; RTL cuts sized from measured slack only: the final database timed with SLVT on every logic
+       cell decides which cones are cut
+     - The baseline's worst-path reports, arrival against required time (``make rel13-baseline``)
+     - passes: the squares' path on release 1.2's final database has 683 ps between the launching flip-flop's
+       clock-to-output and the capturing flip-flop's setup, with the clocks and uncertainty taken, and misses by
+       126.8 ps; with SLVT on every logic cell it keeps +21.1 ps, the parser's field enables +0.7 ps and
+       ``precoder_ready`` -51.4 ps, and those three were changed in the RTL (run record Release 1.3, section
+       Baseline)

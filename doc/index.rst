@@ -17,4 +17,5 @@ for a SoC that needs a full report within 6,400 cycles. Release 1.2 is the same 
    release
    release-1.1
    release-1.2
+   release-1.3
    release-16

@@ -946,6 +946,18 @@ The project's scan shift simulation passed through all eight chains of the final
 
 
 
+Release 1.3
+===========
+
+Release 1.3, the 1.2 GHz grade of ``cjt_reconstructor``, is not released (Release 1.3, the release note). It keeps
+release 1.2's abstract: outline, pin positions and shapes, macro places, keep-out and M9 straps, so a SoC that holds
+release 1.2's slot will take it without a change of floorplan. Its ports, budgets in absolute time (report 400 ps,
+precoder 500 ps, APB 5 ns), modes and scan chains are release 1.2's; the ``func`` SDC and the Liberty models carry
+``clk`` at 833 ps. Its port timing, input hold, flat-parent figures, power and IR drop will be given here from the
+first layout with release 1.2's pins. The development run of 220a2af, whose pins moved, read 42.07 mW on the workload
+at TT and 2.64% of IR drop with each rail fed at its 27 strap ends (signoff), which would leave 0.36% to the SoC grid;
+take no figure from it for a SoC.
+
 Hand-off views
 ==============
 

@@ -2248,6 +2248,42 @@ held output nets left ``report_data`` to ``word_data`` at -22.1 ps of hold at FF
 a delay. The ECO stage puts a buffer ahead of any register pin that hold still misses after its repair, branches of a
 held net included.
 
+Floorplan and pins
+------------------
+
+The floorplan is release 1.2's: the level sources release 1.2's settings (outline, macro places, subband column, grid,
+keep-out), and the floorplan check reads release 1.2's entry of the fixed-outline table. The pins are placed where
+release 1.2's LEF has them: ``fixed_pins_file`` names ``rel13/abstract_rel12.txt``, release 1.2's abstract as
+``scripts/lef_abstract.py`` wrote it from release 1.2's views, and ``flow/pins.tcl`` places each of the 246 signal
+pins at its rectangle and layer with ``place_pin``, at the floorplan and again after global placement, and fails on
+any pin that lands elsewhere. The first full run (commit 220a2af) had left the pins to the pin placer, which placed
+them by the new netlist, and its abstract check failed (run record Release 1.3).
+
+ECO stage
+---------
+
+The ECO stage mends every hold endpoint that its repair leaves below the level's floor (``eco_hold_floor``, +5 ps
+here), not only below 0, with ``eco_mend_depth`` buffers ahead of the pin (two here). The report inputs' trunks are
+left alone by the hold repair, and the word registers on them read +0.7 ps in func and -14.0 ps in shift at FF before
+the ECO stage; two buffers take both modes above the floor in one round. Where an ECO round's routing leaves
+violations, the stage routes the nets that they name again, twice at most.
+
+Where the plan was wrong
+------------------------
+
+- The plan expected the added square stage to stall the lanes once per subband, a few tens of cycles a report; the
+  workload still takes 7,296 cycles.
+- The plan put the IR risk in the strip east of the subband column. On the placed database the worst node of both
+  rails lies at the northern subband buffer, and the east strip is 0.7 to 1.7 mV better.
+- The plan relied on the repair stages to give SLVT to the paths that LVT cannot close. The flow's SLVT pass had never
+  swapped a cell (section Vt plan); the grade changes the order of its repair passes.
+- The plan listed the report inputs in ``hold_free_ports``. Their port buffers feed the word registers directly, so
+  the hold repair can put no delay there; the ECO stage mends them.
+- The plan kept release 1.2's pins by keeping its floorplan settings, but the pin placer places pins by the netlist;
+  the pins are now fixed from release 1.2's abstract.
+- The plan expected the clock tree to stay within release 1.2's skew. The late gated groups reached +37 ps after the
+  gate balance and the clk skew 73.7 ps at SS against the target of 50 ps, which is open.
+
 Grid in the east strip
 ----------------------
 

@@ -20,6 +20,38 @@ if {$sided != $ports} {
   fail "$sided of $ports ports have a side"
 }
 
+# A level that keeps another release's abstract places every signal pin where that abstract has it
+# (fixed_pins_file: lines "pin NAME DIRECTION USE LAYER x1 y1 x2 y2" in um, as scripts/lef_abstract.py writes them),
+# and fails on a pin that lands anywhere else.
+if {[info exists fixed_pins_file] && $fixed_pins_file ne ""} {
+  set channel [open $fixed_pins_file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set placed 0
+  foreach line $lines {
+    if {[llength $line] != 9 || [lindex $line 0] ne "pin" || [lindex $line 3] ne "SIGNAL"} continue
+    lassign $line - name - - layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -placed_status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "fixed pins: no port $name"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set want [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$want ne $have} {
+      fail "fixed pins: $name at $have, not $want (dbu)"
+    }
+    incr placed
+  }
+  if {$placed != $ports} {
+    fail "fixed pins: $placed pins placed from $fixed_pins_file for $ports ports"
+  }
+  puts "flow: $placed pins placed where $fixed_pins_file has them"
+  return
+}
+
 # Report pins on the west edge between the report queues
 set queue_edges {}
 foreach inst [$block getInsts] {

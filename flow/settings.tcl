@@ -58,6 +58,8 @@ set subband_column_east_gap {}
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Pin positions taken from another release's abstract (empty: the pin placer's)
+set fixed_pins_file {}
 
 # Power grid
 set rail_pitch 0.54

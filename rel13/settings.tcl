@@ -49,3 +49,9 @@ set slvt_repair_by_swap 1
 # shift at FF, and the second round, which then repaired shift, left two M2 shorts at its new hold buffers beside the
 # west pins that routing them again did not clear.
 set eco_mend_depth 2
+
+# Pins
+# Release 1.2's abstract keeps its pin positions: every signal pin is placed where release 1.2's LEF has it
+# (rel13/abstract_rel12.txt). The first full run left the pins to the pin placer, which moved them with the new
+# netlist, and the abstract check failed on every APB, scan, report and precoder pin.
+set fixed_pins_file rel13/abstract_rel12.txt

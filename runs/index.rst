@@ -403,6 +403,34 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged
      - 54,803, die 17,637.3
 
+   * - release 1.3 trial 3 through global route at 0.833 ns (:doc:`rel13`)
+     - cc38c5d
+     - global route
+     - -3.1
+     - -3.1
+     - +6.3 at FF
+     - 0
+     - \-
+     - 56,357 cells
+   * - release 1.3 first full run, pins left to the pin placer (:doc:`rel13`)
+     - 220a2af
+     - sign-off: SIGNOFF PASS (28 checks); project checks abstract, clock tree and four-state fail
+     - +9.3
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 56,402, die 17,637.3
+   * - release 1.3 with release 1.2's pins (:doc:`rel13`)
+     - this session's last commit
+     - @@STAGE
+     - @@WNS
+     - @@TNS
+     - @@HOLD
+     - @@OVF
+     - \-
+     - @@AREA
+
 .. toctree::
    :hidden:
 
@@ -426,3 +454,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    d16-first-pass
    d16-release
    rel12
+   rel13

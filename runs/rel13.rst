@@ -313,3 +313,164 @@ after power recovery and -3.1 ps at SS after the second hold repair (one endpoin
 (0.16%) and 7,148 RVT (12.7%). Routing demand in the logic region (``make rel13-congestion``): M2 39.7% on average and
 67.8% in the worst 5.7 um tile, M3 34.6% and 67.8%. With no overflow and timing within 5% of the period, ports
 included, detailed routing started from this database.
+
+Grid at placement
+-----------------
+
+``make rel13-placed-ir`` on the placed database of commit def0828: the workload run at 0.833 ns on the placed netlist,
+the project's IR estimate fed at the 27 M9 strap ends of each rail. 35.82 mW at TT (no clock tree yet: 0.58 mW of
+clock power), VDD 14.5 mV (2.07%), VSS 15.3 mV (2.19%). The worst node of each rail lies at the northern subband
+buffer (133.9, 66.5 um); in the east strip the worst node reads 13.8 mV on VDD at (140.6, 52.7) um and 13.6 mV on VSS
+at (152.3, 63.2) um. Both rails are within the 2.7% bound, so no M8 strap was added. On the first routed database
+(``5_4_detail_route.odb``) ``signoff run --only power,ir`` with its own ``--out`` (a configuration copy that points
+``files.odb`` there, not committed) gave 42.073 mW but no IR figure: "the current of place2571, input2900, input2889
+and 4745 more cannot be counted, since their supply pins are on no supply net" (the final stage connects the cells
+that the repairs added). The full sign-off run below judged it on the final database: 2.64%.
+
+First full run (commit 220a2af)
+-------------------------------
+
+``make rel13-signoff SIGNOFF_ARGS=--record`` from the global-route database of trial 3. It took four starts:
+
+- 4f02ea1 and earlier: the ECO stage stopped. ``report_first`` and ``report_last`` to ``word_first_reg`` and
+  ``word_last_reg`` sit on port buffer outputs that the hold repair leaves alone, and read +0.7 ps in func and
+  -14.0 ps in shift at FF; the stage's mend of short pins worked only below 0, and both rounds repaired ``func``.
+  The mend now works below the level's hold floor (``eco_hold_floor``, 0 for the levels other than release 1.2 and
+  1.3, whose final hold is +10 ps, so they mend as before).
+- e7b4d95: one buffer took func to +10.0 ps but shift only to -2.3 ps, and the second round, for ``shift``, placed
+  hold buffers beside the west pins whose routing left two M2 shorts (``_043531_``/``_043532_`` at (17.63, 61.24)
+  um, ``clknet_leaf_29_clk_regs``/``net5298`` at (5.39, 64.75) um). Routing the named nets again (now a step of the
+  stage) left the same two shorts.
+- 220a2af: two buffers ahead of each short pin (``eco_mend_depth``). One round: func SS setup from +0.71 to +9.33 ps,
+  func FF hold from +0.66 to +10.01 ps, shift FF hold from -14.00 to +5.53 ps, 45 cells added, 90 nets routed again,
+  no router violation.
+
+Detailed routing took 1,156 s and left no violation. The final stage reports +9.3 ps of setup at SS and +10.0 ps of
+hold at FF. Signoff (``build/signoff/cjt_reconstructor_rel13/report.json``, kept as
+``build/rel13/trial/full1/signoff_report.json``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cjt_reconstructor_rel13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_lanes=12 bench_report_cycles=7296 synth_cells=56129 die_area_um2=17637 core_area_um2=16493
+     cell_area_um2=7688.9 wire_length_um=2.6419e+05 power_mw=42.073 period_ns=0.833 setup_slack_ns=0.009327
+     hold_slack_ns=0.010008 timed_endpoints=25660 exceptions=14 excepted_endpoints=160 max_delays_ns=11.833
+     report_cycle_margin=904
+
+``--record`` wrote the 16 figures to ``runs/signoff.csv`` (committed in 82b986b). The project checks on the same
+layout (``build/rel13/trial/full1/checks_logs``): scan shift, SLVT share (0.16%), outline (release 1.2's entry),
+throughput, keep-out abstract and flat parent (+7.9 ps at FF in func and shift) pass, clock slew has nothing to judge
+(no clock-path slew limit in the SDC), and three fail:
+
+- abstract: ``make rel13-abstract`` found 218 of the 276 lines of release 1.2's abstract changed, every APB, scan,
+  report and precoder pin at another position. The level sourced release 1.2's settings but left the pins to the pin
+  placer, which placed them by the new netlist. Since then ``fixed_pins_file`` places every signal pin at release
+  1.2's position and fails on any pin that lands elsewhere; the floorplan stage now reports "246 pins placed where
+  rel13/abstract_rel12.txt has them". The layout is being built again from the floorplan; the run ends with this
+  session's placement, and the views are not yet rebuilt.
+- clock tree: clk skew 73.7 ps at SS (late insertion delay 335.8 to 409.5 ps) against the target of 50 ps; 157 port
+  registers from -32.9 to +34.2 ps around the mean. The check stops at SS, so FF was not judged. Signoff's ``clocks``
+  passes (clock skew 66.8 ps, port skew 31.4 ps), but the project's target is missed.
+- four-state: Icarus rejected ``next.busy[start_slot] = 1'b1`` in the framing patch (a variable index into a
+  member of a struct). 82b986b writes the busy value through a local vector; Yosys then gives a netlist identical byte
+  for byte to the run's ``1_synth.v`` (a synthesis of the fixed sources in a scratch folder, compared with
+  ``cmp``), and ``scripts/four_state.py`` passes on the fixed sources (FOUR-STATE PASS, 23.4 s).
+
+Port budgets at SS, TT and FF from the run's hand-off views (``views/reports/port_budgets_*.txt``; worst port of
+each interface, ps; offset is the port register's clock arrival from the mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Offset SS
+   * - Report inputs
+     - +48.5
+     - +42.3
+     - +20.5
+     - 30.6
+   * - ``report_ready``
+     - +141.7
+     - +130.7
+     - +52.8
+     - 32.9
+   * - Precoder outputs
+     - +88.3
+     - +93.5
+     - +36.5
+     - 32.9
+   * - ``precoder_ready``
+     - +15.5
+     - +48.9
+     - +26.6
+     - 32.9
+   * - Scan inputs 0 to 6
+     - +37.0
+     - +65.2
+     - +23.5
+     - 34.2
+   * - Scan outputs 0 to 6
+     - +25.9
+     - +141.0
+     - +65.0
+     - 29.0
+   * - APB inputs, outputs
+     - +4,217.2, +4,608.6
+     - +78.1, +106.6
+     - +33.0, +49.4
+     - 1.5
+
+Hold at FF by class (``scripts/hold_classes.tcl``, MODE=func, on the run's final database): input ports +20.2 ps
+(``report_valid`` to the ready register), output ports +36.8 ps, SRAM inputs +10.2 ps, scan inputs +10.0 ps, clock
+gate enables +25.9 ps, register to register +10.0 ps. The script now classes clock-gate enables, which it had no class
+for, and reports a port endpoint, on which it stopped.
+
+Before and after
+----------------
+
+Release 1.2 from its release run of 5a7401d, release 1.3 from the development run of 220a2af (both signoff's
+``report.json`` unless named).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Clock period
+     - 1.000 ns
+     - 0.833 ns
+   * - Setup at SS, hold at FF
+     - +40.2 ps, +10.0 ps
+     - +9.3 ps, +10.0 ps
+   * - Placed cells, cell area
+     - 54,803, 7,523.3 um\ :sup:`2`
+     - 56,402, 7,688.9 um\ :sup:`2`
+   * - Wire length
+     - 257,511 um
+     - 264,190 um
+   * - Vt mix (SLVT, RVT)
+     - 2 cells, 12.6%
+     - 92 cells (0.16%), 7,190 (12.7%)
+   * - Flow's repair buffers, hold buffers
+     - see runs/rel12
+     - 3,736 timing repair buffers (``final_cells.txt``)
+   * - Power, clock, sequential, combinational, leakage
+     - 37.02, 4.20, 6.18, 6.60, 1.09 mW
+     - 42.07, 5.12, 7.51, 8.06, 1.09 mW
+   * - IR drop at the strap ends
+     - 2.32% (16.3 mV)
+     - 2.64% (18.5 mV)
+   * - Clock skew, latency, port skew (signoff)
+     - 28.6, 303.8, 13.5 ps
+     - 66.8, 349.8, 31.4 ps
+   * - Utilization
+     - 60.6%
+     - 61.6%
+
+Endpoints by slack band: release 1.2's at 0.833 ns are in section Baseline; release 1.3 has no failing endpoint.
+Cells by kind and hold buffers by class were not counted for this run (``scripts/cell_kinds.tcl`` and
+``scripts/hold_buffers.tcl`` not run); they are for the run after the pin fix.

@@ -14,6 +14,21 @@ northeast corner. Wires are not drawn.
 
 ## Status
 
+**Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
+1.2's abstract (section Release 1.3 below). Its development run of commit 220a2af built the layout, GDS and views in
+`build/rel13` and `signoff run signoff/cjt_reconstructor_rel13.toml --record` gave SIGNOFF PASS with 28 checks
+passed (setup +9.3 ps at SS, hold +10.0 ps at FF, 42.07 mW, IR drop 2.64% at the strap ends), but three of the
+project's checks failed on it: the abstract check (the pin placer had moved the pins, so the LEF differs from
+release 1.2's), the clock tree check (clk skew 73.7 ps at SS against 50 ps) and the four-state check (Icarus
+rejected one line of the framing patch). The four-state failure is fixed in 82b986b with a netlist identical byte
+for byte, and the check passes on the fixed sources. The pins are now placed where release 1.2's LEF has them
+(`fixed_pins_file`), and the layout has been built again only through placement. No release run of release 1.3 has
+been made. `signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
+unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep their old
+behaviour where a level does not set the new values. CI on a clean clone of e7b4d95 (`.ci/run`, empty HOME) exited 0
+in 956 s, with every level's function checks, placement and early sign-off and release 1.3's benches and coverage;
+no release run has rebuilt the levels to GDS since 5a7401d.
+
 **Release 1.2, SIGNOFF PASS under the release bars.** The release run, `make signoff THREADS=8 RELEASE=1` from a
 clean clone of commit 5a7401d with the locked files beside it, built all four levels from their sources and exited 0
 in 133 minutes. `signoff run signoff/cjt_reconstructor_rel12.toml --release` gave SIGNOFF PASS with 29 checks
@@ -177,6 +192,69 @@ Known limits of release 1.2:
 - Hold at FF is +10.0 ps between registers, +10.2 ps on SRAM inputs and scan inputs and +27.7 ps on input ports
   (`scripts/hold_classes.tcl`). The flat parent of two instances reads +9.0 ps at FF in both modes.
 - Nothing was measured on silicon.
+
+## Release 1.3 (1.2 GHz grade, open)
+
+![Routed layout, release 1.3, development run of 220a2af](doc/images/rel13_final.png)
+
+Cells and macros of release 1.3's development run of commit 220a2af, drawn as above. Its pins are not release 1.2's
+(section Status), so this layout is not the release.
+
+Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns (1/1.2 GHz rounded down) in `func` at SS, with
+release 1.2's outline, macro places, keep-out and M9 straps, and with its pins since the fix after the first run.
+The level builds in `build/rel13` from release 1.1's sources with four RTL patches of its own in `rel13/`: the power
+accumulator's squares over three cycles, the report parser's field readiness, the precoder output stage (with
+`precoder_valid` from a register) and the report framing. `rel13/settings.tcl` sources release 1.2's settings and
+adds the grade's. The func SDC takes the period from `clk_period_ps`, which the level's settings and its sign-off
+configuration set to 833. The specification's section Release 1.3 and the run record Release 1.3 (runs/rel13) give
+the baseline that decided the RTL changes, the trials and the runs.
+
+| Target | Limit or goal | Development run of 220a2af |
+|---|---|---|
+| Setup at SS, 0.833 ns, ports included | at least 0 | +9.3 ps (TT +86.8, FF +121.8) |
+| Hold at FF | at least +5.0 ps (goal) | +10.0 ps (SS +29.7, TT +18.4) |
+| Die area and abstract | at most 17,638 um2; release 1.2's LEF | 17,637.3 um2; pins differ (fixed since, not yet rebuilt) |
+| SLVT share | at most 32% | 0.16% (92 of 56,402 cells; RVT 12.7%) |
+| Power, workload at TT | at most 45.0 mW (goal) | 42.07 mW (estimate) |
+| Static IR drop at the strap ends | 3% per rail | 2.64% (18.5 mV), an estimate |
+| Latency, table read to accumulator | at most 16 cycles | 14, 15 for a two-pass port (`a_port_latency` held in every run) |
+| Cycles per full report | at most 8,200 | 7,296 |
+| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 73.7 ps at SS (missed); FF not run |
+| Clock skew, latency, port skew (signoff `clocks`) | signoff's bars | 66.8 ps, 349.8 ps, 31.4 ps (passes) |
+| Flat parent of two instances, hold at FF | at least 0 | +7.9 ps (func) |
+| Coverage, mutants | 90%; 85% and 70% | 99.6% lines, 98.3% branches; 96.7%, 100% |
+
+Every figure of the table comes from `build/signoff/cjt_reconstructor_rel13/report.json` of the run of 220a2af,
+except the skew (`build/rel13/checks/logs/clock_tree_SS.log`), the SLVT share (`slvt_share.log`) and the flat parent
+(`build/rel13/checks/flat/logs/flat_parent_func.log`). Copies of those reports are kept in `build/rel13/trial/full1`
+of the development build, which is not committed; the run record quotes them. The placed picture is
+`doc/images/rel13_placed.png`.
+
+Release 1.3 has make targets of its own, and its flow runs at 8 threads:
+
+| Target | Action |
+|---|---|
+| `make rel13-src` | copies the locked RTL and benches to `build/rel13/src` and applies release 1.1's and release 1.3's patches |
+| `make rel13-baseline` | times release 1.2's synthesis, placed and final databases at 0.833 ns (`scripts/speed_baseline.tcl`) |
+| `make rel13-synth`, `make rel13-place`, `make rel13-global-route` | the flow through synthesis, placement, global route |
+| `make rel13-placed-ir` | the workload at 0.833 ns on the placed netlist and the IR estimate fed at the strap ends |
+| `make rel13-congestion`, `make rel13-check-floorplan`, `make rel13-early` | routing demand, floorplan check, early sign-off |
+| `make rel13` | the layout, GDS and views in `build/rel13/views/` |
+| `make rel13-signoff`, `make rel13-checks` | `signoff run signoff/cjt_reconstructor_rel13.toml` and the project checks; the checks alone |
+| `make rel13-abstract` | the views' LEF against release 1.2's size, pins and pin shapes (`rel13/abstract_rel12.txt`) |
+| `make rel13-abstract-fails`, `make rel13-slvt-bound-fails` | the abstract check on release 1.1's LEF and the stages' SLVT bound below the share, which must fail |
+
+Found on the way, and listed as weaknesses:
+
+- The flow's SLVT pass has never swapped a cell in releases 1.0 to 1.2 and the derivative: with SLVT barred in the
+  first repair pass, the resizer leaves it out of the second. Release 1.3 repairs without Vt swaps first and then
+  swaps (`slvt_repair_by_swap`). The other levels keep their order, and their SLVT share of 0% comes from it.
+- The late gated clock groups (up to +37 ps after the gate balance) set the clk skew; the pass of release 1.2's gate
+  balance cannot speed a late group, moving late gates up the tree made it worse, and ICGx4 did not help.
+- The placed IR estimate (2.19%) has no clock tree; signoff's figure on the routed layout is 2.64%.
+- Mutant draws on the changed modules (default and seeds 1 to 4) left 8 survivors in the changed files, among them
+  the new `ready_7` comparison and the reset value of `precoder_last` (runs/rel13); no test was added, since the
+  locked benches cannot change and a project bench does not count at a release.
 
 ## Derivative `cjt_reconstructor16` (16 lanes)
 
@@ -364,11 +442,12 @@ footprint and pin positions, so a SoC library holds one release of that cell at 
 | `tests/cases/` | test cases generated by `python3 model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes of each level |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO stage and the view writers |
-| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof), the fixed outlines of each level, the hold-buffer, hold-class, unit-size, cell-kind, power-by-kind, register-load and routing-demand reports, the strap-end feed points and the count of DRC windows over several draws |
+| `scripts/` | the project's own checks (scan shift, four-state, SLVT share, outline, clock tree, clock slew, throughput, flat parent, tree-carry proof), the fixed outlines of each level, the hold-buffer, hold-class, unit-size, cell-kind, power-by-kind, register-load and routing-demand reports, the strap-end feed points, the count of DRC windows over several draws, the 0.833 ns baseline (`speed_baseline.tcl`), the LEF abstract comparison, the SLVT bound and a stage's netlist |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO script and its make rules |
 | `rel12/` | release 1.2: settings, design description and make rules |
+| `rel13/` | release 1.3: RTL patches, settings, design description, make rules and release 1.2's abstract (`abstract_rel12.txt`, written by `scripts/lef_abstract.py`) |
 | `cjt_reconstructor16/` | the 16-lane derivative: its patches, settings, design description and make rules |
-| `signoff/` | sign-off configurations of every level and the limits |
+| `signoff/` | sign-off configurations of every level, the limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes, review table and release notes |
 | `runs/` | run table and run records |
 
