@@ -365,7 +365,7 @@ of commit 220a2af and of the later runs that the run record Release 1.3 names; r
      - open: the outline and floorplan checks pass on every release 1.3 build (17,637.3 um\ :sup:`2`,
        60.69% at floorplan), and the abstract check fails on release 1.1's LEF as it must. It also failed on the
        run of 220a2af: the pin placer had moved the pins. ``fixed_pins_file`` now places all 246 signal pins at
-       release 1.2's positions and checks each; the layout with them is not yet complete
+       release 1.2's positions and checks each; the layout with them is built through global route only
    * - S3
      - The IR margin is spent where the new cells go: release 1.2's worst node lies east of the subband column under
        two M9 straps fed from their south ends only, and scaled by cell power the drop there reaches about 3.1%.

@@ -24,7 +24,7 @@ Why it is not released
 
 On that layout three of the project's checks failed. The abstract check found the pins moved, since the pin placer
 had placed them by the new netlist; the pins are now fixed to release 1.2's positions, and the layout with them has
-been built only through placement. The clock tree check read a clk skew of 73.7 ps at SS against 50 ps. The
+been built through global route only. The clock tree check read a clk skew of 73.7 ps at SS against 50 ps. The
 four-state check could not compile one line of the framing patch; that is fixed with an identical netlist. No release
 run (``make signoff THREADS=8 RELEASE=1`` from a clean clone) has been made, ``signoff/pending`` lists the open items,
 and no view of release 1.3 is to be handed over yet.

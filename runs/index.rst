@@ -422,14 +422,14 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged
      - 56,402, die 17,637.3
    * - release 1.3 with release 1.2's pins (:doc:`rel13`)
-     - this session's last commit
-     - @@STAGE
-     - @@WNS
-     - @@TNS
-     - @@HOLD
-     - @@OVF
+     - dff1108
+     - global route
+     - -3.0
+     - -5.8
+     - -8.1 at FF
+     - 0
      - \-
-     - @@AREA
+     - 55,790 cells
 
 .. toctree::
    :hidden:

@@ -374,7 +374,9 @@ throughput, keep-out abstract and flat parent (+7.9 ps at FF in func and shift) 
 - four-state: Icarus rejected ``next.busy[start_slot] = 1'b1`` in the framing patch (a variable index into a
   member of a struct). 82b986b writes the busy value through a local vector; Yosys then gives a netlist identical byte
   for byte to the run's ``1_synth.v`` (a synthesis of the fixed sources in a scratch folder, compared with
-  ``cmp``), and ``scripts/four_state.py`` passes on the fixed sources (FOUR-STATE PASS, 23.4 s).
+  ``cmp``), and ``scripts/four_state.py`` passes on the fixed sources (FOUR-STATE PASS, 23.4 s). ``signoff run --only
+  lock,design,bench,coverage,mutants`` on the fixed sources passes as before (16 runs, one survivor, the unpacker's
+  clock-gate enable).
 
 Port budgets at SS, TT and FF from the run's hand-off views (``views/reports/port_budgets_*.txt``; worst port of
 each interface, ps; offset is the port register's clock arrival from the mean):
@@ -427,6 +429,29 @@ Hold at FF by class (``scripts/hold_classes.tcl``, MODE=func, on the run's final
 (``report_valid`` to the ready register), output ports +36.8 ps, SRAM inputs +10.2 ps, scan inputs +10.0 ps, clock
 gate enables +25.9 ps, register to register +10.0 ps. The script now classes clock-gate enables, which it had no class
 for, and reports a port endpoint, on which it stopped.
+
+Pins fixed: placement and global route (commit dff1108)
+--------------------------------------------------------
+
+``make rel13-place`` and ``make rel13-global-route`` again from the scan database (synthesis and scan unchanged: the
+netlist of the fixed sources is identical). The floorplan and global placement stages each reported "246 pins placed
+where rel13/abstract_rel12.txt has them".
+
+- Placed, ideal clocks (``build/rel13/trial/placed_fixed_pins.log``): +3.1 ps at SS, 2 SLVT cells; ports: report
+  inputs +118.9, ``report_ready`` +159.3, precoder outputs +51.7, ``precoder_ready`` +3.1, scan inputs and outputs 0
+  to 6 +207.8 and +85.7 ps.
+- After the tree: gated groups from -3.7 to +30.3 ps around the ungated registers (first run: -5.9 to +37.3 ps);
+  setup +1.2 ps without Vt swaps and +17.5 ps after them, hold -12.7 ps at FF. ``scripts/clock_tree.tcl`` on the tree
+  database with placement wires: clk skew 49.2 ps at SS and 35.1 ps at FF (first run, same method: 64.8 and 45.5
+  ps), port registers from -24.4 to +20.3 ps at SS. With the pins where release 1.2 had them, the port registers sit
+  closer to the tree's mean.
+- Global route: no overflow (M2 44.5%, M3 33.0% used); setup +12.4 ps at SS after the repair without any Vt swap,
+  hold -13.4 ps at FF before power recovery; after recovery (6,640 RVT cells, 11.9%) and the second hold repair -3.0
+  ps of setup at SS (TNS -5.8 ps) and -8.1 ps of hold at FF on the trunks that the ECO stage mends, with 39 SLVT
+  cells (0.07%). By the rule of this record (no overflow, timing within 5% of the period) detailed routing may start
+  from it.
+
+The layout was not routed further in this session.
 
 Before and after
 ----------------

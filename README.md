@@ -22,7 +22,9 @@ project's checks failed on it: the abstract check (the pin placer had moved the 
 release 1.2's), the clock tree check (clk skew 73.7 ps at SS against 50 ps) and the four-state check (Icarus
 rejected one line of the framing patch). The four-state failure is fixed in 82b986b with a netlist identical byte
 for byte, and the check passes on the fixed sources. The pins are now placed where release 1.2's LEF has them
-(`fixed_pins_file`), and the layout has been built again only through placement. No release run of release 1.3 has
+(`fixed_pins_file`), and the layout has been built again through global route only (commit dff1108: no
+overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO stage; clk skew 49.2 ps at SS and 35.1 ps
+at FF on the tree database with placement wires, against 64.8 and 45.5 ps in the first run by the same method). No release run of release 1.3 has
 been made. `signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
 unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep their old
 behaviour where a level does not set the new values. CI on a clean clone of e7b4d95 (`.ci/run`, empty HOME) exited 0
