@@ -79,7 +79,16 @@ set reset_first_stages [get_pins *first_stage*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $reset_first_stages
 # The first stage samples the asynchronous reset, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n] -to $reset_first_stages
-# apb_presetn likewise, bounded by one APB period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn] -to $reset_first_stages
-# Its first stage has no hold requirement either.
+# apb_presetn reaches two first stages. The core's own copy (u_apb_regs.u_core_apb_reset, on clk) drops the
+# configuration word within the clk cycles that the Interface description gives only if the wire to it takes at
+# most one core period, as rst_n's does; the APB domain's synchronizer (u_apb_reset) has one APB period.
+set apb_reset_core_stage [get_pins *u_core_apb_reset*first_stage*/D]
+set apb_reset_apb_stage [get_pins *u_apb_reset*first_stage*/D]
+if {[llength $apb_reset_core_stage] != 1 || [llength $apb_reset_apb_stage] != 1} {
+  error "func SDC: apb_presetn's first stages not found once each ([llength $apb_reset_core_stage] on clk,\
+    [llength $apb_reset_apb_stage] on apb_pclk)"
+}
+set_max_delay $core_period -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_core_stage
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_apb_stage
+# Neither first stage has a hold requirement.
 set_false_path -hold -from [get_ports apb_presetn] -to $reset_first_stages

@@ -1085,7 +1085,8 @@ Clocks and resets
        running.
    * - ``apb_presetn``
      - Active-low APB reset, asserted asynchronously. Hold it low for at least 4 ``apb_pclk`` cycles (40 ns) with
-       ``apb_pclk`` and ``clk`` running, since the core also takes it through its own synchronizer.
+       ``apb_pclk`` and ``clk`` running, since the core also takes it through its own synchronizer. The hand-off SDC
+       bounds the block's wire to that synchronizer to one ``clk`` period, as ``rst_n``'s.
    * - ``scan_enable``, ``scan_mode``
      - Tie both to 0 in functional use. The tester sets both to 1 for scan shift.
 

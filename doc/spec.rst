@@ -981,7 +981,9 @@ The receiving side of a handshake acknowledges every request while it is in rese
 and it takes only a request that rises after its reset has ended. The configuration receiver is reset by ``core_rst``
 and by the core's own synchronized copy of ``apb_presetn``. That copy clears the core's word within 4 ``clk`` cycles
 of the fall of ``apb_presetn``, before the APB domain's internal reset can change the held word, which relies on
-``clk`` running at least about 4 times as fast as ``apb_pclk``. The same copy clears the core's pending events. The
+``clk`` running at least about 4 times as fast as ``apb_pclk`` and on the wire from ``apb_presetn`` to that copy's
+first stage taking at most one ``clk`` period: the func SDC bounds it so, as it bounds ``rst_n``'s, and gives the
+wire to the APB domain's first stage one ``apb_pclk`` period. The same copy clears the core's pending events. The
 event sender keeps a transfer that is in flight when ``core_rst`` begins, so that its data stays still until it is
 acknowledged. The pending counts saturate at 255 events, well above the about 66 events of one kind that can occur in
 a handshake round trip. The times at the registers are given in the Interface description.
@@ -2103,8 +2105,8 @@ times release 1.2's databases at the new period.
 
 The constraints are release 1.x's. The func SDC takes ``clk``'s period from the Tcl variable ``clk_period_ps``, 1,000
 unless a level sets it: ``rel13/settings.tcl`` sets 833 for the flow, and the sign-off configuration's ``func`` mode
-passes ``vars = { clk_period_ps = "833" }``. The same period bounds the reset input and the crossings
-(``set_max_delay``), as one core period did at 1 GHz; the shift SDC keeps its 10 ns clocks and its 1 ns crossing
+passes ``vars = { clk_period_ps = "833" }``. The same period bounds the wires from ``rst_n`` and ``apb_presetn`` to
+their first stages on ``clk`` and the crossings (``set_max_delay``), as one core period does at 1 GHz; the shift SDC keeps its 10 ns clocks and its 1 ns crossing
 bound. The scan ports keep their 500 ps budgets in ``func``, absolute like the other ports'. Every other level reads
 the SDC with the same values as before.
 
