@@ -356,18 +356,20 @@ RELEASE_ARGS := $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
 
-# Release 1.0 first, then the ECOs made on its database; the derivative and releases 1.2 and 1.3 beside them, each at
-# its own thread count.
+# Release 1.0 first, then the ECOs made on its database; the derivative and release 1.2 beside them, each at its own
+# thread count. Release 1.3 starts once release 1.0's layout and views are written: a flat level takes 10 to 11 GB in
+# detailed routing (run records Timing ECO after detailed routing and Fourth and fifth full sign-off runs), so five at once would not fit in the
+# machine's 48 GB.
 signoff:
 	@mkdir -p build/signoff build/checks $(D16_DIR) $(REL12_DIR) $(REL13_DIR)
 	@$(MAKE) --no-print-directory d16-signoff > $(D16_DIR)/make_signoff.log 2>&1 & derivative=$$!; \
 	echo "make signoff: $(D16) runs beside release 1.0, log in $(D16_DIR)/make_signoff.log"; \
 	$(MAKE) --no-print-directory rel12-signoff > $(REL12_DIR)/make_signoff.log 2>&1 & release12=$$!; \
 	echo "make signoff: release 1.2 runs beside release 1.0, log in $(REL12_DIR)/make_signoff.log"; \
-	$(MAKE) --no-print-directory rel13-signoff > $(REL13_DIR)/make_signoff.log 2>&1 & release13=$$!; \
-	echo "make signoff: release 1.3 runs beside release 1.0, log in $(REL13_DIR)/make_signoff.log"; \
 	status=0; \
 	$(MAKE) --no-print-directory final gds views || status=1; \
+	$(MAKE) --no-print-directory rel13-signoff > $(REL13_DIR)/make_signoff.log 2>&1 & release13=$$!; \
+	echo "make signoff: release 1.3 runs after release 1.0's views, log in $(REL13_DIR)/make_signoff.log"; \
 	if [ $$status -eq 0 ]; then \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(RELEASE_ARGS) 2>&1 | tee build/signoff/run.log || status=1; \
 	  $(MAKE) --no-print-directory project-checks || status=1; \
