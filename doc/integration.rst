@@ -1079,7 +1079,12 @@ Clocks and resets
      - 1.0 GHz core clock. Both instances can share it.
    * - ``apb_pclk``
      - 100 MHz APB clock. The block assumes no phase relation to ``clk``, but ``clk`` must run at least about 4 times
-       as fast, because the core must see an APB reset before the APB domain does.
+       as fast, because the core must see an APB reset before the APB domain does, and at most 40 times as fast,
+       because events of one kind at every ``clk`` cycle would then fill the core's pending counts (255) within a
+       handshake round trip. You can stop ``apb_pclk`` between accesses. The core keeps working, holds up to 255
+       events of each kind and the flags, and the APB side takes them once the clock runs again. A core reset while
+       the clock is stopped leaves the core without a configuration word, so no report is accepted until
+       ``apb_pclk`` runs again.
    * - ``rst_n``
      - Active-low core reset, asserted asynchronously. Hold it low for at least 8 ``clk`` cycles (8 ns) with ``clk``
        running.

@@ -218,8 +218,10 @@ can follow one another with or without idle cycles.
 
 A new report can start when three conditions hold: the core's configuration word has the enable set, a word has
 arrived since the last reset of either domain, and a report queue is free. Inside a report, the queue of that report
-counts as free. While a new report cannot start, ``report_ready`` is 0 for a presented word with ``report_first`` = 1,
-and the word waits until a report can start.
+counts as free. While a new report can start, ``report_ready`` is 1, so a first word is accepted at once, except that
+``report_ready`` follows a change of the core's configuration word one ``clk`` cycle late. While a new report cannot
+start, ``report_ready`` is 0 for a presented word with ``report_first`` = 1, and the word waits until a report can
+start.
 
 A word without ``report_first`` is always accepted. Inside a report it is stored, and outside a report it is
 discarded and sets STATUS.discarded. While a new report can start, such words are accepted at full rate. While it
@@ -236,8 +238,9 @@ The block sends the beats of each well-formed report in the order given in the S
 and sets ``precoder_last`` on the final beat. Reports are sent in the order in which their first words were
 accepted. A malformed report sends no beat. A layer whose power is zero is sent as beats whose I and Q fields are 0,
 with their position fields as usual. The first beat of a report is sent only after the whole report has been received
-and checked. In the sustained run the first beat of the first report comes about 700 ``clk`` cycles after its last
-word.
+and checked. While ``precoder_ready`` is 1, the oldest report that has been received whole and is not malformed sends
+a beat at most 2,000 ``clk`` cycles after the latest of its last word, its previous beat and the rise of
+``precoder_ready``.
 
 
 Registers
@@ -262,7 +265,8 @@ derivative ID reads 0x434A5410.
 
 An access completes with ``apb_pready`` = 1 in its access phase, without wait states, except while the APB domain is
 in reset. ``apb_pstrb`` selects the bytes written on the RW registers and on the W1C bits of STATUS. Reserved bits
-read 0, and writes to them are ignored. Reads have no side effects.
+read 0, and writes to them are ignored. Reads have no side effects. The read data is registered at every edge with
+``apb_psel``, so a read returns the registers as they stood one ``apb_pclk`` cycle before the access completes.
 
 An access to an unmapped or misaligned address (``apb_paddr[1:0]`` other than 0) and a write to ID, REPORTS or
 MALFORMED end with ``apb_pslverr`` = 1. Such an access has no effect, and a read returns 0.
@@ -321,13 +325,14 @@ Bits    Field             Access  Reset  Description
 31:4    reserved          RO      0
 3       ``discarded``     W1C     0      A word outside a report was discarded
 2       ``malformed``     W1C     0      A malformed report was dropped
-1       ``zero_power``    W1C     0      A layer of a subband had zero power and was sent as zeros
+1       ``zero_power``    W1C     0      The normalizer found a layer's power zero, before its beats are sent
 0       ``busy``          RO      0      A report is being received, is queued or is being sent
 ======  ================  ======  =====  =========================================================================
 
 Writing 1 to a W1C bit clears it, and writing 0 leaves it. ``busy`` is 1 from the acceptance of a report's first
-word until its last beat is accepted or it is dropped, and it is synchronized from the core domain, so it follows the
-core by up to about 3 ``apb_pclk`` cycles.
+word until its last beat is accepted or it is dropped. It is registered in the core and synchronized in two stages,
+so it follows the core by at most 2 ``clk`` + 2 ``apb_pclk`` cycles. ``zero_power`` is set when the normalizer takes
+the layer's root, so after a core reset it can be set for a layer that was never sent.
 
 IRQ_ENABLE (0x010)
 ------------------
@@ -398,10 +403,11 @@ Events and counters
 The core passes four events to the APB domain: a report completed (its last beat accepted), a malformed report
 dropped, a zero-power layer and a discarded word. They are carried so that none is lost in normal operation, at any
 rate up to one of each kind per ``clk`` cycle. The core counts each kind until a transfer takes the counts, and the
-count saturates at 255, against at most about 66 events of one kind in a handshake round trip. An event is seen in
-STATUS and the counters at most 2 ``clk`` + 4 ``apb_pclk`` cycles after it occurs when no transfer is in flight, and
-at most 10 ``apb_pclk`` + 7 ``clk`` cycles (107 ns at the nominal clocks, and at most 98.5 ns in simulation of the
-register block) when one is. Within that time a read can return the value from before or after the event. For the
+count saturates at 255, against at most about 66 events of one kind in a handshake round trip. An event occurs at the
+``clk`` edge at which the word that causes it moves (a discarded word, or a first word that interrupts a report) or at
+which the report's last beat moves. It is seen in STATUS and the counters at most 3 ``clk`` + 4 ``apb_pclk`` cycles
+after it occurs when no transfer is in flight, and at most 10 ``apb_pclk`` + 8 ``clk`` cycles (108 ns at the nominal
+clocks) when one is. Within that time a read can return the value from before or after the event. For the
 same reason, STATUS.busy can fall before or after REPORTS counts the last report, so you should wait 12 ``apb_pclk``
 cycles after busy reads 0 before you compare the counters. The counters and flags keep their values through a core
 reset.
@@ -415,10 +421,11 @@ while its reset is asserted, because the resets are synchronous inside the block
 synchronizer on ``clk``, where it clears the core's configuration word and pending events, so ``clk`` must run during
 an APB reset as well. A two-stage synchronizer passes both edges of each reset. The internal reset of a domain
 therefore begins at the second or third rising edge of its clock after the port falls, and ends at the second or
-third rising edge after the port rises. Until the internal reset begins, the domain works normally, and a word, a beat
-or an APB access can still complete. While it is asserted, the domain accepts nothing: ``report_ready`` is 0 from the
-first cycle of the core reset, ``precoder_valid`` is 0 from its first cycle too, and ``apb_pready`` is 0 during the
-APB reset. In ``scan_mode`` the synchronizers are bypassed and the internal resets follow the ports.
+third rising edge after the port rises. The first edge of the internal reset is the edge at which it begins. Up to
+and including that edge the domain works normally, so a word, a beat or an APB access can still complete there.
+After it ``report_ready`` and ``precoder_valid`` are 0, so no word or beat moves at a later edge until the internal
+core reset ends, and ``apb_pready`` is 0 during the APB reset. In ``scan_mode`` the synchronizers are bypassed and the
+internal resets follow the ports.
 
 Minimum lengths
 ---------------
@@ -450,10 +457,11 @@ handshake, because each handshake returns to idle by itself after a reset of eit
 Core reset alone
 ----------------
 
-- ``report_ready`` is 0 from the first cycle of the internal reset, so no word is accepted while it lasts.
-- A beat held on the precoder stream when the internal reset begins can still move at the first edge of the reset.
-  After that edge ``precoder_valid`` is 0 and a beat not taken is lost. This is the only allowed exception to the valid
-  and ready rules.
+- A word can still move at the first edge of the internal reset. After that edge ``report_ready`` is 0, so no word is
+  accepted until the internal reset ends.
+- A beat held on the precoder stream can still move at the first edge of the internal reset, the second or third
+  ``clk`` edge after ``rst_n`` falls. After that edge ``precoder_valid`` is 0 and a beat not taken is lost. This is
+  the only allowed exception to the valid and ready rules.
 - All reports in the core are abandoned, whether they are being received, queued or sent. None of their remaining
   beats are sent, and a report that was being sent ends without ``precoder_last``.
 - The registers keep their values, and STATUS.busy falls. Events counted in the core and not yet in a transfer when
@@ -464,15 +472,16 @@ Core reset alone
 - Words without ``report_first`` are then discarded, each setting STATUS.discarded, until a word with
   ``report_first`` arrives and starts a new report. The tail of a report that the reset interrupted is discarded in
   this way.
-- A report presented in the first cycle after ``rst_n`` rises is accepted once the word has arrived. In the testbench
-  that is 46 to 60 ``clk`` cycles after ``rst_n`` rises.
+- A first word waiting when ``rst_n`` rises is accepted once the word has arrived, at most 6 ``apb_pclk`` + 1 ``clk``
+  cycles after the rise (61 ns at the nominal clocks). The worst case is a configuration transfer in flight when a
+  reset of the minimum length begins. Without a transfer in flight the bound is 3 ``apb_pclk`` + 9 ``clk`` cycles.
 
 APB reset alone
 ---------------
 
-- ``apb_pready`` is 0 during the internal reset. An access that starts in the first cycle after ``apb_presetn`` rises
-  sees 1 or 2 wait states and then completes against the reset values. A read returns the reset value, and a write
-  takes effect.
+- ``apb_pready`` is 0 during the internal reset. An access whose setup phase is the ``apb_pclk`` cycle in which
+  ``apb_presetn`` rises sees 1 or 2 wait states, one whose setup phase is the next cycle sees 0 or 1, and both then
+  complete against the reset values. A read returns the reset value, and a write takes effect.
 - Each register returns to its reset value, so the counters and flags are 0, the enable is 0 and ``apb_irq`` falls.
 - The core drops its configuration word within 4 ``clk`` cycles after ``apb_presetn`` falls. A first word can still
   be accepted up to the fifth ``clk`` edge after the fall, and after that no new report is accepted. Every report whose
@@ -511,10 +520,11 @@ Concurrent requests
      - Outcome
    * - A report's first word while both queues hold reports
      - ``report_ready`` stays 0 until a queue is freed, which happens when the last beat of that queue's report is
-       accepted or when the report is dropped as malformed. The word is accepted in a later cycle, and how many
-       cycles later is free.
+       accepted or when the report is dropped as malformed. The word is accepted at most 2 ``clk`` cycles after the
+       last beat is accepted or the report is dropped.
    * - A first word while the enable is 0, or before a word has arrived after a reset of either domain
-     - ``report_ready`` stays 0 until the core holds a word with the enable set.
+     - ``report_ready`` stays 0 until the core holds a word with the enable set, and rises at the ``clk`` edge after
+       that, so the waiting first word moves at the second edge.
    * - A register write while the core copies the configuration for a new report
      - The copy takes the last word that has completed its transfer. A write whose transfer has not completed is seen
        by later reports, so the order within the transfer time is free.
@@ -523,8 +533,9 @@ Concurrent requests
        holds the values of CTRL and CONFIG at the start of its transfer.
    * - A write of 1 to a W1C bit of STATUS in the cycle in which an event sets that bit
      - The event wins, and the bit stays 1.
-   * - An APB access in the first cycle after ``apb_presetn`` rises
-     - One or two wait states, then the access completes against the reset values.
+   * - An APB access whose setup phase is the ``apb_pclk`` cycle in which ``apb_presetn`` rises
+     - One or two wait states (0 or 1 when the setup phase is the next cycle), then the access completes against the
+       reset values.
    * - An APB access between the fall of ``apb_presetn`` and the start of the internal reset
      - The access completes normally, and the reset then clears its effect.
    * - A word with ``report_first`` inside a report

@@ -460,6 +460,9 @@ sent. A report is malformed when any of these holds:
 - the report runs past the queue's 128 words without ``report_last`` (the rest, up to ``report_last``, is received and
   discarded).
 
+A malformed report is dropped at most 1,000 ``clk`` cycles after its last word, or after every earlier report has
+sent its last beat or been dropped, whichever is later.
+
 
 Arithmetic
 ==========
@@ -539,8 +542,9 @@ nonzero coefficients of (n, v) in polarization pol are summed, and the sums are 
    port_Q = (sum_Q + 32) >> 6
 
 The port index within the TRP is q = 16 pol + 4 n2 + n1, so n1 = q[1:0] and n2 = q[3:2] of the port within the
-polarization. The power of (subband t, layer v) is the sum of port_I^2 + port_Q^2 over the 32 ports of each of the T
-TRPs.
+polarization. Output port q carries the weight of CSI-RS port 16 pol + 4 n1 + n2 of its TRP, because TS 38.214
+(clause 5.2.2.2.1) runs n2 fastest, and your weight loader must map this order. The power of (subband t, layer v) is
+the sum of port_I^2 + port_Q^2 over the 32 ports of each of the T TRPs.
 
 Reciprocal square root
 ----------------------
@@ -564,8 +568,8 @@ followed by two Newton steps, each
    t3 = 196608 - t2                              0 when t2 > 196608
    Y  = min((Y * t3) >> 17, 262143)
 
-The scale entry is (Y, sh). For P = 0 the root is 0, so each port of that (subband, layer) is sent as 0, and
-STATUS.zero_power is set.
+The scale entry is (Y, sh). For P = 0 the root is 0, so each port of that (subband, layer) is sent as 0.
+STATUS.zero_power is set when the normalizer finds the power zero, before the layer's beats are sent.
 
 Output ports
 ------------
@@ -2106,9 +2110,9 @@ times release 1.2's databases at the new period.
 The constraints are release 1.x's. The func SDC takes ``clk``'s period from the Tcl variable ``clk_period_ps``, 1,000
 unless a level sets it: ``rel13/settings.tcl`` sets 833 for the flow, and the sign-off configuration's ``func`` mode
 passes ``vars = { clk_period_ps = "833" }``. The same period bounds the wires from ``rst_n`` and ``apb_presetn`` to
-their first stages on ``clk`` and the crossings (``set_max_delay``), as one core period does at 1 GHz; the shift SDC keeps its 10 ns clocks and its 1 ns crossing
-bound. The scan ports keep their 500 ps budgets in ``func``, absolute like the other ports'. Every other level reads
-the SDC with the same values as before.
+their first stages on ``clk`` and the crossings (``set_max_delay``), as one core period does at 1 GHz. The shift SDC
+keeps its 10 ns clocks and its 1 ns crossing bound. The scan ports keep their 500 ps budgets in ``func``, absolute
+like the other ports'. Every other level reads the SDC with the same values as before.
 
 The period
 ----------
