@@ -385,3 +385,23 @@ signoff:
 	wait $$release13 || { status=1; echo "make signoff: release 1.3 not signed off, see $(REL13_DIR)/make_signoff.log"; }; \
 	tail -n 20 $(REL13_DIR)/make_signoff.log; \
 	exit $$status
+
+# apb_presetn's paths on each level's final database, under the func SDC before and after its core bound
+.PHONY: reset-paths reset-path-rel10 reset-path-eco1 reset-path-d16 reset-path-rel12 reset-path-rel13
+
+reset-paths: reset-path-rel10 reset-path-eco1 reset-path-d16 reset-path-rel12 reset-path-rel13
+
+reset-path-rel10:
+	$(MAKE) --no-print-directory reset-path
+
+reset-path-eco1:
+	$(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CHECK_DIR=$(ECO_DIR)/checks reset-path
+
+reset-path-d16:
+	$(D16_MAKE) reset-path
+
+reset-path-rel12:
+	$(REL12_MAKE) reset-path
+
+reset-path-rel13:
+	$(REL13_MAKE) reset-path

@@ -84,3 +84,19 @@ flat-parent:
 	    | tee $(FLAT_DIR)/logs/flat_parent_$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# apb_presetn's paths to both first stages, under the func SDC as it stood at RESET_PATH_OLD (10 ns to both) and as it
+# stands now (one clk period to the core's first stage)
+RESET_PATH_OLD ?= c151cd2
+RESET_PATH_DIR = $(CHECK_DIR)/reset_path
+
+.PHONY: reset-path
+
+reset-path:
+	@mkdir -p $(CHECK_LOGS) $(RESET_PATH_DIR)/old
+	git show $(RESET_PATH_OLD):constraints/cjt_reconstructor_func.sdc > $(RESET_PATH_DIR)/old/cjt_reconstructor_func.sdc
+	cp constraints/cjt_reconstructor_common.sdc constraints/cjt_reconstructor16_func.sdc $(RESET_PATH_DIR)/old/
+	env SDC_DIR=$(RESET_PATH_DIR)/old EXPECTED_BOUND=10000 REPORT=$(RESET_PATH_DIR)/old.txt \
+	  $(CHECK_OPENROAD) scripts/reset_path.tcl | tee $(CHECK_LOGS)/reset_path_old.log
+	env EXPECTED_BOUND=$(or $(CLK_PERIOD_PS),1000) REPORT=$(RESET_PATH_DIR)/new.txt \
+	  $(CHECK_OPENROAD) scripts/reset_path.tcl | tee $(CHECK_LOGS)/reset_path_new.log
