@@ -18,7 +18,7 @@ set channel [open $report w]
 puts $channel "$design apb_presetn to the reset synchronizers' first stages, func at $corner, [file tail $sdc_dir]\
   SDC, database $layout_db"
 dict for {side pins} $targets {
-  check {[llength $pins] == 1} "one $side first stage"
+  check [expr {[llength $pins] == 1}] "one $side first stage"
   if {[llength $pins] != 1} continue
   sta::redirect_string_begin
   report_checks -from [get_ports apb_presetn] -to $pins -path_delay max -format full_clock_expanded \
@@ -34,11 +34,11 @@ dict for {side pins} $targets {
   }
   puts "reset_path: $side first stage [get_full_name $pins]: max_delay $bound ps, slack $slack ps"
   if {$side eq "core"} {
-    check {abs($bound - $expected_bound) < 0.05} "core first stage bound $bound ps is the expected $expected_bound ps"
+    check [expr {abs($bound - $expected_bound) < 0.05}] "core first stage bound $bound ps is the expected $expected_bound ps"
   } else {
-    check {abs($bound - 10000) < 0.05} "APB first stage bound $bound ps is 10000 ps"
+    check [expr {abs($bound - 10000) < 0.05}] "APB first stage bound $bound ps is 10000 ps"
   }
-  check {$slack >= 0} "$side first stage slack $slack ps"
+  check [expr {$slack >= 0}] "$side first stage slack $slack ps"
 }
 close $channel
 puts "reset_path: report in $report"
