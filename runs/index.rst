@@ -431,6 +431,19 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - \-
      - 55,790 cells
 
+   * - release run of all five levels with the APB reset bound (:doc:`apb-reset`)
+     - 08e838b
+     - ``make signoff THREADS=8 RELEASE=1`` from a clean clone; releases 1.0, 1.1, 1.2 and the derivative as in the
+       run of 5a7401d, ``record`` failing on the exception count alone (15 against 14) until that row was renewed,
+       then SIGNOFF PASS under the release bars on the same databases (releases 1.0 and 1.2 and the derivative, 29 checks each); every project check
+       passing on those three; release 1.3 still in detailed routing when recorded
+     - +44.7 (release 1.0)
+     - 0
+     - +5.0 at FF (release 1.0)
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 59,488 (release 1.0)
+
 .. toctree::
    :hidden:
 
@@ -455,3 +468,4 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
    d16-release
    rel12
    rel13
+   apb-reset

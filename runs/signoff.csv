@@ -5,7 +5,7 @@ cjt_reconstructor,cell_area_um2,8198.39
 cjt_reconstructor,core_area_um2,22833.8
 cjt_reconstructor,die_area_um2,24176.5
 cjt_reconstructor,excepted_endpoints,160
-cjt_reconstructor,exceptions,14
+cjt_reconstructor,exceptions,15
 cjt_reconstructor,hold_slack_ns,0.005026
 cjt_reconstructor,max_delays_ns,11
 cjt_reconstructor,period_ns,1
@@ -21,7 +21,7 @@ cjt_reconstructor16,cell_area_um2,9561.4
 cjt_reconstructor16,core_area_um2,25719.5
 cjt_reconstructor16,die_area_um2,27143.5
 cjt_reconstructor16,excepted_endpoints,160
-cjt_reconstructor16,exceptions,14
+cjt_reconstructor16,exceptions,15
 cjt_reconstructor16,hold_slack_ns,0.003319
 cjt_reconstructor16,max_delays_ns,11
 cjt_reconstructor16,period_ns,1
@@ -37,7 +37,7 @@ cjt_reconstructor_eco1,cell_area_um2,8202.62
 cjt_reconstructor_eco1,core_area_um2,22833.8
 cjt_reconstructor_eco1,die_area_um2,24176.5
 cjt_reconstructor_eco1,excepted_endpoints,160
-cjt_reconstructor_eco1,exceptions,14
+cjt_reconstructor_eco1,exceptions,15
 cjt_reconstructor_eco1,hold_slack_ns,0.005026
 cjt_reconstructor_eco1,max_delays_ns,11
 cjt_reconstructor_eco1,period_ns,1
@@ -53,7 +53,7 @@ cjt_reconstructor_rel12,cell_area_um2,7523.29
 cjt_reconstructor_rel12,core_area_um2,16493.3
 cjt_reconstructor_rel12,die_area_um2,17637.3
 cjt_reconstructor_rel12,excepted_endpoints,160
-cjt_reconstructor_rel12,exceptions,14
+cjt_reconstructor_rel12,exceptions,15
 cjt_reconstructor_rel12,hold_slack_ns,0.009996
 cjt_reconstructor_rel12,max_delays_ns,11
 cjt_reconstructor_rel12,period_ns,1

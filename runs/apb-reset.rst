@@ -1,0 +1,116 @@
+APB reset bound to the core's synchronizer
+==========================================
+
+``apb_presetn`` reaches two reset synchronizers: ``u_apb_reset`` on ``apb_pclk`` and the core's own copy,
+``u_apb_regs.u_core_apb_reset`` on ``clk``. The Interface description (sections APB reset alone and Reset during a
+configuration transfer) promises that the core drops its configuration word within 4 ``clk`` cycles of the fall and
+accepts no first word after the fifth ``clk`` edge, which holds only while the wire from the pin to the core's first
+stage takes at most one ``clk`` period. Up to commit c151cd2 the func SDC bounded ``apb_presetn`` to every
+``*first_stage*/D`` at 10 ns. That set holds the core's first stage as well, and an exception from a port takes
+priority over the crossing bound, so sign-off would have accepted up to 10 ns of wire to a ``clk`` flip-flop.
+
+Commit c64d8ac gives the path to ``u_apb_regs.u_core_apb_reset.u_sync.first_stage_reg/D`` its own
+``set_max_delay $core_period -ignore_clock_latency``, as ``rst_n`` has, keeps 10 ns only for
+``u_apb_reset.u_sync.first_stage_reg/D`` and keeps the hold false path to both. The SDC stops with an error unless
+each of the two pins is found exactly once. Every level reads this SDC: release 1.0, release 1.1's ECO, the
+derivative (whose func SDC sources it), release 1.2 and release 1.3 (with its period of 833 ps). The hand-off SDCs are
+written from it by ``make views``, so they carry the same bound.
+
+Runs
+----
+
+The release run, ``make signoff THREADS=8 RELEASE=1`` from a clean clone of commit 08e838b, rebuilt releases 1.0 and
+1.1, the derivative and release 1.2 from their sources with the new SDC, and started release 1.3.
+``scripts/reset_path.tcl`` then timed both paths at SS on each final database of that run, with extracted wires, once
+under the func SDC of c151cd2 and once under the current one. It ran through ``make reset-path`` with ``FLOW_DIR``
+and ``DESIGN`` set to each level's folder in that clone, the recipe that ``make reset-paths`` runs on a build of your
+own. The script reads the bound in force from the report and fails when it is not the expected one, and it was seen
+to fail on release 1.0's database when told to expect 10 ns under the current SDC.
+
+Slack at SS with extracted wires on the final databases of the release run of 08e838b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core first stage, SDC of c151cd2 (10 ns)
+     - Core first stage, current SDC
+     - APB first stage (10 ns in both)
+   * - release 1.0
+     - +9,923.5 ps
+     - +923.5 ps against 1,000 ps
+     - +9,923.0 ps
+   * - release 1.1 (ECO)
+     - +9,923.4 ps
+     - +923.4 ps against 1,000 ps
+     - +9,922.9 ps
+   * - derivative
+     - +9,926.2 ps
+     - +926.2 ps against 1,000 ps
+     - +9,928.3 ps
+   * - release 1.2
+     - +9,922.1 ps
+     - +922.1 ps against 1,000 ps
+     - +9,921.0 ps
+   * - release 1.3
+     - +9,905.0 ps (global route, placement wires)
+     - +738.0 ps against 833 ps (global route, placement wires)
+     - +9,905.1 ps (global route, placement wires)
+
+Release 1.0's path under the current SDC, from the script's report::
+
+   Startpoint: apb_presetn (input port clocked by apb_pclk)
+   Endpoint: u_apb_regs.u_core_apb_reset.u_sync.first_stage_reg
+             (rising edge-triggered flip-flop clocked by clk)
+        1    5.0   23.2    8.6    8.6 ^ apb_presetn (in)
+        4    6.1   28.2   37.2   45.8 ^ input1758/Y (BUFx4_ASAP7_75t_L)
+                   30.1    4.0   49.8 ^ u_apb_regs.u_core_apb_reset.u_sync.first_stage_reg/D (SDFHx1_ASAP7_75t_L)
+                        1000.0 1000.0   max_delay
+                         -26.8  973.2   library setup time
+                                923.5   slack (MET)
+
+The port buffer sits beside the pin and drives both first stages, so each level has over 900 ps to spare and no
+level needed a new layout or an ECO. The flow reads the same SDC at every stage, and the layouts came out as those of
+the release run of 5a7401d.
+
+Sign-off
+--------
+
+In the release run every project check passed on release 1.0, the derivative and release 1.2 (release 1.1's were
+still running when this record was written), and signoff passed 28 checks on each level (29 on release 1.1) but
+failed ``record`` on one figure, the count of SDC exceptions (15 against the recorded
+14). The count rose by the new ``set_max_delay``, and every other recorded figure equalled its row, the slacks to
+the picosecond among them. The layout pictures of release 1.1, the derivative and release 1.2 from that run equal
+``doc/images/final.png``, ``doc/images/d16_final.png`` and ``doc/images/rel12_final.png`` byte for byte.
+``signoff run CONFIG --record --only exceptions`` on each of the four databases renewed that one row of each level
+in ``runs/signoff.csv``. ``signoff run CONFIG --release`` then ran again on the same databases with the renewed
+file, each with its own ``--out``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict under the release bars
+   * - release 1.0
+     - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` (18 of 18) among them
+   * - release 1.1 (ECO)
+     - not finished when this record was written. In the release run its sign-off passed 29 checks, ``frozen``
+       among them, and failed ``record`` on the exception count alone
+   * - derivative
+     - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them
+   * - release 1.2
+     - SIGNOFF PASS, 29 checks passed, ``lock``, ``goals`` and ``record`` among them
+
+No release run was made from a clean clone of the commit that holds the renewed rows. The databases judged are those
+that the release run of 08e838b built from its clean clone, and the renewed file differs from that commit's in the
+four ``exceptions`` rows alone.
+
+Release 1.3
+-----------
+
+The release run starts release 1.3 once release 1.0's views are written. Its global route repeated the development
+run of c151cd2 exactly (55,790 cells, no overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO
+stage), so the new bound changed nothing there either. Its detailed routing was still running when this record was
+written, so release 1.3 has no final database from this run, and its sign-off against the new SDC has not been run.
+Its row in the table above comes from its global-route database with wires estimated from placement
+(``PARASITICS=placement``), not from a final database. Release 1.3 stays open (``signoff/pending``).

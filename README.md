@@ -14,6 +14,21 @@ northeast corner. Wires are not drawn.
 
 ## Status
 
+**APB reset bound, every level (commit c64d8ac).** The func SDC bounds the wire from `apb_presetn` to the core's own
+reset synchronizer (`u_apb_regs.u_core_apb_reset`, on `clk`) to one `clk` period, as it bounds `rst_n`'s, and keeps
+10 ns only to the APB domain's synchronizer. The hand-off SDCs carry the same bound. The release run, `make signoff
+THREADS=8 RELEASE=1` from a clean clone of commit 08e838b, rebuilt every level with it. On each final database the
+path to the core's first stage has +922.1 to +926.2 ps of slack at SS against the new bound, so no layout changed
+and no ECO was needed (run record APB reset bound to the core's synchronizer). Releases 1.0, 1.1 and 1.2 and the
+derivative came out as in the release run of 5a7401d. Every project check passed on releases 1.0 and 1.2 and the
+derivative, and signoff passed 28 checks on each level (29 on release 1.1) but failed `record` on the count of SDC exceptions alone (15 against the recorded 14, since the SDC has one
+bound more). `signoff run --record --only exceptions` on those databases renewed that row of each level in
+`runs/signoff.csv`, and `signoff run --release` on the same databases then gave SIGNOFF PASS with 29 checks passed on release 1.0, the derivative and release 1.2, `lock` and `record` among them. Release 1.1's run had not finished when this was written. In the release run its sign-off passed 29 checks, `frozen` among them, and failed `record` on the exception count alone. Its project checks were still running. No release run has
+been made from a clean clone of the commit with the renewed rows. Release 1.3 is still open. The release run rebuilt it
+through global route exactly as the development run of c151cd2 and was still in its detailed routing when this was
+written, so release 1.3 has no final database and no sign-off against the new SDC. On its global-route database,
+with wires estimated from placement, the path has +738.0 ps against 833 ps.
+
 **Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
 1.2's abstract (section Release 1.3 below). Its development run of commit 220a2af built the layout, GDS and views in
 `build/rel13` and `signoff run signoff/cjt_reconstructor_rel13.toml --record` gave SIGNOFF PASS with 28 checks
@@ -24,12 +39,12 @@ rejected one line of the framing patch). The four-state failure is fixed in 82b9
 for byte, and the check passes on the fixed sources. The pins are now placed where release 1.2's LEF has them
 (`fixed_pins_file`), and the layout has been built again through global route only (commit dff1108: no
 overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO stage; clk skew 49.2 ps at SS and 35.1 ps
-at FF on the tree database with placement wires, against 64.8 and 45.5 ps in the first run by the same method). No release run of release 1.3 has
-been made. `signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
+at FF on the tree database with placement wires, against 64.8 and 45.5 ps in the first run by the same method). The
+release run of 08e838b repeated that global route and had not reached release 1.3's sign-off when this was written.
+`signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
 unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep their old
 behaviour where a level does not set the new values. CI on a clean clone of e7b4d95 (`.ci/run`, empty HOME) exited 0
-in 956 s, with every level's function checks, placement and early sign-off and release 1.3's benches and coverage;
-no release run has rebuilt the levels to GDS since 5a7401d.
+in 956 s, with every level's function checks, placement and early sign-off and release 1.3's benches and coverage.
 
 **Release 1.2, SIGNOFF PASS under the release bars.** The release run, `make signoff THREADS=8 RELEASE=1` from a
 clean clone of commit 5a7401d with the locked files beside it, built all four levels from their sources and exited 0
@@ -47,8 +62,8 @@ and make rules. Each new step is a level setting that is off for releases 1.0 an
 release run rebuilt every level with them. Later commits than 5a7401d change documents, records and the report
 scripts that make does not run (`scripts/drc_windows.py`).
 
-**Release 1.1, SIGNOFF PASS, unchanged.** Releases 1.0 and 1.1 keep their RTL, benches, constraints, settings and
-stage behaviour. The work on the derivative changed shared make rules, check scripts and one stage procedure: the
+**Release 1.1, SIGNOFF PASS.** Releases 1.0 and 1.1 keep their RTL, benches, settings and stage behaviour, and their
+func SDC differs from the released one by the APB reset bound above. The work on the derivative changed shared make rules, check scripts and one stage procedure: the
 hold repairs now run through `repair_hold` in `flow/stage.tcl`, which leaves alone the inputs that a level lists in
 `hold_free_ports`, a list that is empty for release 1.0. The release run of commit 5a7401d rebuilt release 1.0 from
 synthesis to GDS and views and signed it off under the release bars (SIGNOFF PASS, 29 checks passed, `lock` and
@@ -402,6 +417,12 @@ likewise. `scripts/strap_ends.tcl` prints signoff's supply feed points at the M9
 database, as it was seen to. `scripts/congestion_map.py` estimates the routing demand of each layer from the global
 route's guides, inside and outside the logic region, and fails on a guide box of an unknown layer, as it was seen
 to. The first four are run by hand, and `make rel12-congestion` runs the last on release 1.2's guides.
+
+`make reset-paths` times `apb_presetn`'s paths to both reset synchronizers' first stages at SS on each level's final
+database, under the func SDC of commit c151cd2 (10 ns to both) and under the current one (one `clk` period to the
+core's first stage), and writes the reports under each level's `checks/reset_path`. It fails when the bound in force
+is not the expected one or a slack is negative, and it was seen to fail on release 1.0's database when told to
+expect 10 ns under the current SDC. Make does not run it.
 
 What passes in CI (`.ci/run`, which calls `make ci`, on a clean clone of commit 5a7401d with an empty HOME and no
 other environment: exit 0 in 16.3 minutes on this machine, niced, while the release run of 5a7401d shared it; on
