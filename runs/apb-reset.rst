@@ -76,8 +76,9 @@ the release run of 5a7401d.
 Sign-off
 --------
 
-In the release run every project check passed on release 1.0, the derivative and release 1.2 (release 1.1's were
-still running when this record was written), and signoff passed 28 checks on each level (29 on release 1.1) but
+In the release run every project check passed on releases 1.0, 1.1 and 1.2 and the derivative, ``make
+rel12-outline-fails`` and ``make rel13-abstract-fails`` saw their checks fail on release 1.1's layout as they must,
+and signoff passed 28 checks on each level (29 on release 1.1) but
 failed ``record`` on one figure, the count of SDC exceptions (15 against the recorded
 14). The count rose by the new ``set_max_delay``, and every other recorded figure equalled its row, the slacks to
 the picosecond among them. The layout pictures of release 1.1, the derivative and release 1.2 from that run equal
@@ -94,8 +95,7 @@ file, each with its own ``--out``:
    * - release 1.0
      - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` (18 of 18) among them
    * - release 1.1 (ECO)
-     - not finished when this record was written. In the release run its sign-off passed 29 checks, ``frozen``
-       among them, and failed ``record`` on the exception count alone
+     - SIGNOFF PASS, 30 checks passed, ``lock``, ``frozen``, ``goals`` and ``record`` among them
    * - derivative
      - SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them
    * - release 1.2

@@ -435,8 +435,8 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 08e838b
      - ``make signoff THREADS=8 RELEASE=1`` from a clean clone; releases 1.0, 1.1, 1.2 and the derivative as in the
        run of 5a7401d, ``record`` failing on the exception count alone (15 against 14) until that row was renewed,
-       then SIGNOFF PASS under the release bars on the same databases (releases 1.0 and 1.2 and the derivative, 29 checks each); every project check
-       passing on those three; release 1.3 still in detailed routing when recorded
+       then SIGNOFF PASS under the release bars on the same databases (29 checks on releases 1.0 and 1.2 and the derivative, 30 on release 1.1); every project check
+       passing; release 1.3 still in detailed routing when recorded
      - +44.7 (release 1.0)
      - 0
      - +5.0 at FF (release 1.0)

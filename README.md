@@ -17,17 +17,20 @@ northeast corner. Wires are not drawn.
 **APB reset bound, every level (commit c64d8ac).** The func SDC bounds the wire from `apb_presetn` to the core's own
 reset synchronizer (`u_apb_regs.u_core_apb_reset`, on `clk`) to one `clk` period, as it bounds `rst_n`'s, and keeps
 10 ns only to the APB domain's synchronizer. The hand-off SDCs carry the same bound. The release run, `make signoff
-THREADS=8 RELEASE=1` from a clean clone of commit 08e838b, rebuilt every level with it. On each final database the
-path to the core's first stage has +922.1 to +926.2 ps of slack at SS against the new bound, so no layout changed
-and no ECO was needed (run record APB reset bound to the core's synchronizer). Releases 1.0, 1.1 and 1.2 and the
-derivative came out as in the release run of 5a7401d. Every project check passed on releases 1.0 and 1.2 and the
-derivative, and signoff passed 28 checks on each level (29 on release 1.1) but failed `record` on the count of SDC exceptions alone (15 against the recorded 14, since the SDC has one
-bound more). `signoff run --record --only exceptions` on those databases renewed that row of each level in
-`runs/signoff.csv`, and `signoff run --release` on the same databases then gave SIGNOFF PASS with 29 checks passed on release 1.0, the derivative and release 1.2, `lock` and `record` among them. Release 1.1's run had not finished when this was written. In the release run its sign-off passed 29 checks, `frozen` among them, and failed `record` on the exception count alone. Its project checks were still running. No release run has
-been made from a clean clone of the commit with the renewed rows. Release 1.3 is still open. The release run rebuilt it
-through global route exactly as the development run of c151cd2 and was still in its detailed routing when this was
-written, so release 1.3 has no final database and no sign-off against the new SDC. On its global-route database,
-with wires estimated from placement, the path has +738.0 ps against 833 ps.
+THREADS=8 RELEASE=1` from a clean clone of commit 08e838b, rebuilt releases 1.0, 1.1 and 1.2 and the derivative with
+it. On each final database the path to the core's first stage has +922.1 to +926.2 ps of slack at SS against the new
+bound, so no layout changed and no ECO was needed (run record APB reset bound to the core's synchronizer). The four
+levels came out as in the release run of 5a7401d. Every project check passed on each, and signoff passed 28 checks
+on each level (29 on release 1.1) but failed `record` on the count of SDC exceptions alone (15 against the recorded
+14, since the SDC has one bound more). `signoff run --record --only exceptions` on those databases renewed that row
+of each level in `runs/signoff.csv` (commit 032e1c8), and `signoff run --release` on the same databases then gave
+SIGNOFF PASS on all four: 29 checks passed on release 1.0, the derivative and release 1.2 and 30 on release 1.1,
+`lock` and `record` among them on each and `frozen` on release 1.1. No release run has been made from a clean clone
+of the commit with the renewed rows. Release 1.3 is still open. The release run rebuilt it through global route
+exactly as the development run of c151cd2, and it was in its ECO stage after detailed routing when this was written,
+so release 1.3 has no final database and no sign-off against the new SDC. On its global-route database, with wires
+estimated from placement, the path has +738.0 ps against 833 ps. The release run cannot exit 0 while release 1.3 is
+open.
 
 **Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
 1.2's abstract (section Release 1.3 below). Its development run of commit 220a2af built the layout, GDS and views in
