@@ -30,7 +30,8 @@ of the commit with the renewed rows. Release 1.3 is still open. The release run 
 exactly as the development run of c151cd2, and it was in its ECO stage after detailed routing when this was written,
 so release 1.3 has no final database and no sign-off against the new SDC. On its global-route database, with wires
 estimated from placement, the path has +738.0 ps against 833 ps. The release run cannot exit 0 while release 1.3 is
-open.
+open. CI (`.ci/run`, empty HOME) on a clean clone of 032e1c8 exited 0 in 1,823 s, beside the release run and the
+sign-off re-runs.
 
 **Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
 1.2's abstract (section Release 1.3 below). Its development run of commit 220a2af built the layout, GDS and views in
