@@ -110,7 +110,18 @@ Release 1.3
 
 The release run starts release 1.3 once release 1.0's views are written. Its global route repeated the development
 run of c151cd2 exactly (55,790 cells, no overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO
-stage), so the new bound changed nothing there either. Its detailed routing was still running when this record was
-written, so release 1.3 has no final database from this run, and its sign-off against the new SDC has not been run.
-Its row in the table above comes from its global-route database with wires estimated from placement
-(``PARASITICS=placement``), not from a final database. Release 1.3 stays open (``signoff/pending``).
+stage), so the new bound changed nothing there either. After detailed routing, setup was +13.2 ps at SS and hold
+-10.2 ps at FF on two endpoints, which the ECO stage's first round mended (+10.2 ps at FF). The stage then stopped
+the flow (``FLOW FAIL: timing still fails after the ECO``) on 20 max-slew violations at FF in both modes, up to
+7.5 ps over the 320 ps limit. All 20 are loads of one net, ``net2548``, which a ``BUFx10`` placement buffer
+(``place2554``) drives into 91 gate inputs, and neither ECO round changed them::
+
+   Pin                                    Limit    Slew   Slack
+   _061596_/B                            320.00  327.45   -7.45 (VIOLATED)
+   _062299_/A1                           320.00  327.28   -7.28 (VIOLATED)
+   _062331_/A1                           320.00  323.15   -3.15 (VIOLATED)
+
+So release 1.3 has no final database from this run, and its sign-off against the new SDC was not run. Its row in the
+table above comes from its global-route database with wires estimated from placement (``PARASITICS=placement``), not
+from a final database. The release run exited with make's error status after 21,655 s, since release 1.3 failed.
+Release 1.3 stays open (``signoff/pending``).

@@ -436,7 +436,7 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - ``make signoff THREADS=8 RELEASE=1`` from a clean clone; releases 1.0, 1.1, 1.2 and the derivative as in the
        run of 5a7401d, ``record`` failing on the exception count alone (15 against 14) until that row was renewed,
        then SIGNOFF PASS under the release bars on the same databases (29 checks on releases 1.0 and 1.2 and the derivative, 30 on release 1.1); every project check
-       passing; release 1.3 still in detailed routing when recorded
+       passing; release 1.3 stopped at its ECO stage on 20 max-slew violations at FF (one net); make's exit status 2 after 21,655 s
      - +44.7 (release 1.0)
      - 0
      - +5.0 at FF (release 1.0)

@@ -27,10 +27,11 @@ of each level in `runs/signoff.csv` (commit 032e1c8), and `signoff run --release
 SIGNOFF PASS on all four: 29 checks passed on release 1.0, the derivative and release 1.2 and 30 on release 1.1,
 `lock` and `record` among them on each and `frozen` on release 1.1. No release run has been made from a clean clone
 of the commit with the renewed rows. Release 1.3 is still open. The release run rebuilt it through global route
-exactly as the development run of c151cd2, and it was in its ECO stage after detailed routing when this was written,
-so release 1.3 has no final database and no sign-off against the new SDC. On its global-route database, with wires
-estimated from placement, the path has +738.0 ps against 833 ps. The release run cannot exit 0 while release 1.3 is
-open. CI (`.ci/run`, empty HOME) on a clean clone of 032e1c8 exited 0 in 1,823 s, beside the release run and the
+exactly as the development run of c151cd2 and through detailed routing (+13.2 ps of setup at SS), but its ECO stage
+stopped the flow on 20 max-slew violations at FF, all loads of one placement buffer's net, up to 7.5 ps over 320 ps
+(run record APB reset bound to the core's synchronizer, section Release 1.3). Release 1.3 therefore has no final
+database and no sign-off against the new SDC. On its global-route database, with wires estimated from placement, the
+path has +738.0 ps against 833 ps. The release run exited with make's error status after 21,655 s for that reason. CI (`.ci/run`, empty HOME) on a clean clone of 032e1c8 exited 0 in 1,823 s, beside the release run and the
 sign-off re-runs.
 
 **Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
@@ -44,7 +45,8 @@ for byte, and the check passes on the fixed sources. The pins are now placed whe
 (`fixed_pins_file`), and the layout has been built again through global route only (commit dff1108: no
 overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO stage; clk skew 49.2 ps at SS and 35.1 ps
 at FF on the tree database with placement wires, against 64.8 and 45.5 ps in the first run by the same method). The
-release run of 08e838b repeated that global route and had not reached release 1.3's sign-off when this was written.
+release run of 08e838b repeated that global route, and its ECO stage stopped release 1.3's flow after detailed
+routing (above).
 `signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
 unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep their old
 behaviour where a level does not set the new values. CI on a clean clone of e7b4d95 (`.ci/run`, empty HOME) exited 0
