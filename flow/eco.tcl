@@ -74,6 +74,83 @@ proc failing_endpoints {path_delay} {
   return $count
 }
 
+# Split the loads of nets whose routed wires break the slew limit
+# repair_design judges its buffering on estimated wires, which can be far shorter than the routed ones, and it leaves
+# such a net as it is. In release 1.3's release run of 08e838b a BUFx10 placement buffer drove 91 loads over 84 fF:
+# 13.7 ps at its pin and up to 327.5 ps at the far loads at FF, against the limit of 320 ps, and two rounds of
+# repair_design counted the net repaired without a change. Here each such net keeps its near loads, and those whose
+# slew on the extracted wires is above three quarters of the limit (the upper half by slew, should that be every
+# load) move to a copy of the driver placed at their centroid. A violation line that does not parse, or a net without
+# exactly one driver pin, stops the stage.
+proc split_slow_nets {} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  report_check_types -violators -max_slew -max_count 100000
+  set slew_report [utl::teeStringEnd]
+  set pattern {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$}
+  set violations [regexp -all -line {\(VIOLATED\)} $slew_report]
+  set lines [regexp -all -inline -line $pattern $slew_report]
+  if {[llength $lines] != 3 * $violations} {
+    fail "eco: [expr {[llength $lines] / 3}] of $violations max-slew violation lines parsed"
+  }
+  set slow_nets [dict create]
+  foreach {line pin limit} $lines {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set name [get_full_name $net]
+    if {![dict exists $slow_nets $name] || $limit < [dict get $slow_nets $name]} {
+      dict set slow_nets $name $limit
+    }
+  }
+  set split 0
+  dict for {name limit} $slow_nets {
+    set net [get_nets $name]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      fail "eco: net $name breaks the slew limit and has [llength $drivers] driver pins"
+    }
+    set driver_master [get_property [get_cells -of_objects $drivers] ref_name]
+    set cell [expr {[string match BUF* $driver_master] ? $driver_master : "BUFx6f_ASAP7_75t_L"}]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $pin [get_property $pin slew_max]]
+    }
+    set loads [lsort -real -decreasing -index 1 $loads]
+    set far {}
+    foreach load $loads {
+      if {[lindex $load 1] > 0.75 * $limit} {
+        lappend far [lindex $load 0]
+      }
+    }
+    if {[llength $far] == [llength $loads]} {
+      set far {}
+      foreach load [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+        lappend far [lindex $load 0]
+      }
+    }
+    if {![llength $far]} {
+      fail "eco: net $name breaks the slew limit but no load has more than three quarters of it"
+    }
+    set x 0
+    set y 0
+    foreach pin $far {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    # insert_buffer appends a number to the names that it is given.
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $far -buffer_name eco_slew_$split \
+      -net_name eco_slew_net_$split]
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $inst setPlacementStatus PLACED
+    puts [format "flow: eco split %s (%s, %d loads): %d loads to %s %s at %.3f %.3f" $name $driver_master \
+      [llength $loads] [llength $far] [$inst getName] $cell [expr {$x / [llength $far] / 1000.0}] \
+      [expr {$y / [llength $far] / 1000.0}]]
+    incr split
+  }
+  puts "flow: eco split $split nets for $violations max-slew violations"
+}
+
 # Time a mode at one corner, as sign-off does
 if {$step eq "time"} {
   set corner $::env(ECO_CORNER)
@@ -151,6 +228,7 @@ if {$step eq "repair"} {
 
   # Repair slew and capacitance, then setup and hold
   repair_design
+  split_slow_nets
   repair_setup_and_hold $setup_margin $hold_margin $buffer_percent
 
   # Mend what the hold repair left
