@@ -20,8 +20,10 @@ development run of commit b011107. Rows R1 to R4 come from the review of release
 outline with its tie cells and leakage recovered (Specification, section Release 1.2). Their status is that of the
 release run of commit 5a7401d, which repeated the development run of commit 282390c (run record Release 1.2:
 outline, tie cells and power recovery). Rows S1 to S4 come from the review of release 1.3, release 1.2's design at
-0.833 ns in release 1.2's abstract (Specification, section Release 1.3). Their status is that of the development run
-of commit 220a2af and of the later runs that the run record Release 1.3 names; release 1.3 has no release run yet.
+0.833 ns in release 1.2's abstract (Specification, section Release 1.3). Their status is that of the layout with
+release 1.2's pins, which the release run of commit 08e838b built through detailed routing and the ECO stage of
+commit 4ce55b5 finished in the development build (run record Release 1.3); release 1.3 has no release run that
+reached its sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -348,11 +350,11 @@ of commit 220a2af and of the later runs that the run record Release 1.3 names; r
      - Port budgets at SS at 0.833 ns on release 1.2's databases, then after placement, tree repair and global route
        (``scripts/speed_baseline.tcl``), at sign-off from the views' port budgets, and the input-port class of
        ``scripts/hold_classes.tcl`` at FF
-     - open: at 0.833 ns release 1.2's final database reads -52.0, -58.5 and -122.6 ps; after the RTL changes the
+     - passes: at 0.833 ns release 1.2's final database reads -52.0, -58.5 and -122.6 ps; after the RTL changes the
        placed database reads +118.9, +53.7 and +4.8 ps, the tree database +73.8, +50.4 and +12.1 ps, global route
-       +97.5, +71.1 and +83.8 ps, and the views of the run of 220a2af +48.5, +88.3 and +15.5 ps at SS. Input ports
-       hold +20.2 ps at FF by ``scripts/hold_classes.tcl``. That layout's pins were not release 1.2's, so the
-       figures are to be taken again on the layout with fixed pins (run record Release 1.3)
+       +97.5, +71.1 and +83.8 ps, and the views of the layout with release 1.2's pins +35.0, +82.0 and +13.5 ps at
+       SS, with the report inputs' hold +10.5 ps at FF (views' port budgets). ``scripts/hold_classes.tcl`` was run
+       on the first full run of 220a2af (input ports +20.2 ps), whose pins had moved, and not on the later layout
    * - S2
      - The outline fallback breaks the slot and relaxes the goal: release 1.1's outline does not fit the slot drawn
        for release 1.2, its pins are elsewhere and the strap-end feed points no longer match.
@@ -362,10 +364,11 @@ of commit 220a2af and of the later runs that the run record Release 1.3 names; r
        outline
      - The floorplan and outline checks on every release 1.3 build, and the abstract check (``make rel13-abstract``)
        against release 1.2's LEF, seen to fail on release 1.1's LEF (``make rel13-abstract-fails``)
-     - open: the outline and floorplan checks pass on every release 1.3 build (17,637.3 um\ :sup:`2`,
-       60.69% at floorplan), and the abstract check fails on release 1.1's LEF as it must. It also failed on the
-       run of 220a2af: the pin placer had moved the pins. ``fixed_pins_file`` now places all 246 signal pins at
-       release 1.2's positions and checks each; the layout with them is built through global route only
+     - passes: the outline and floorplan checks pass on every release 1.3 build (17,637.3 um\ :sup:`2`,
+       60.69% at floorplan), and the abstract check fails on release 1.1's LEF as it must. It failed on the run of
+       220a2af, where the pin placer had moved the pins; ``fixed_pins_file`` now places all 246 signal pins at
+       release 1.2's positions and checks each, and on that layout the abstract check passes (276 lines equal to
+       release 1.2's)
    * - S3
      - The IR margin is spent where the new cells go: release 1.2's worst node lies east of the subband column under
        two M9 straps fed from their south ends only, and scaled by cell power the drop there reaches about 3.1%.
@@ -378,7 +381,8 @@ of commit 220a2af and of the later runs that the run record Release 1.3 names; r
      - passes: the placed estimate read 2.07% on VDD and 2.19% on VSS, with the worst node at the northern subband
        buffer rather than in the east strip, so no M8 strap was added. ``--only power,ir`` on the first routed
        database gave 42.07 mW but could not count the current of cells that only the final stage connects; the full
-       sign-off run read 2.64% (18.5 mV) on the final database of 220a2af
+       sign-off run read 2.64% (18.5 mV) on the final database of 220a2af and 2.66% (18.6 mV) on the layout with
+       release 1.2's pins
    * - S4
      - The path budget was overstated by about 100 ps: uncertainty, the scan flip-flop's clock-to-output, setup and
        the late derate leave about 680 ps at 0.833 ns, not 780.

@@ -953,10 +953,21 @@ Release 1.3, the 1.2 GHz grade of ``cjt_reconstructor``, is not released (Releas
 release 1.2's abstract: outline, pin positions and shapes, macro places, keep-out and M9 straps, so a SoC that holds
 release 1.2's slot will take it without a change of floorplan. Its ports, budgets in absolute time (report 400 ps,
 precoder 500 ps, APB 5 ns), modes and scan chains are release 1.2's; the ``func`` SDC and the Liberty models carry
-``clk`` at 833 ps. Its port timing, input hold, flat-parent figures, power and IR drop will be given here from the
-first layout with release 1.2's pins. The development run of 220a2af, whose pins moved, read 42.07 mW on the workload
-at TT and 2.64% of IR drop with each rail fed at its 27 strap ends (signoff), which would leave 0.36% to the SoC grid;
-take no figure from it for a SoC.
+``clk`` at 833 ps.
+
+The figures below come from the signed-off layout with release 1.2's pins (release run of 08e838b through detailed
+routing, ECO stage of 4ce55b5; run record Release 1.3, section Pins fixed: routing, ECO and sign-off). They are for
+planning only until a release run has repeated that layout.
+
+- Port slack at SS from the views' port budgets (worst port of each interface): report inputs +35.0 ps,
+  ``report_ready`` +148.7 ps, precoder outputs +82.0 ps, ``precoder_ready`` +13.5 ps; report inputs' hold +10.5 ps at
+  FF.
+- A flat parent of two instances holds +9.2 ps at FF in ``func`` and ``shift`` (the SDC's ``BUFx4`` standing in for
+  the SoC's clock driver).
+- 41.99 mW on the workload at TT (an estimate: the SRAM views are typical only), and 2.66% (18.6 mV) of IR drop with
+  each rail fed at its 27 strap ends (signoff), which leaves 0.34% of the 3% to the SoC grid.
+- The core's APB reset synchronizer is bounded to one ``clk`` period from the ``apb_presetn`` pin, 833 ps, with
+  +741.7 ps of slack at SS.
 
 Hand-off views
 ==============

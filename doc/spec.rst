@@ -2274,6 +2274,13 @@ left alone by the hold repair, and the word registers on them read +0.7 ps in fu
 the ECO stage; two buffers take both modes above the floor in one round. Where an ECO round's routing leaves
 violations, the stage routes the nets that they name again, twice at most.
 
+A net that still breaks the slew limit on the extracted wires after ``repair_design`` keeps its near loads, and the
+loads whose slew is above three quarters of the limit move to a copy of the driver placed at their centroid. In the
+release run of 08e838b one net, a ``BUFx10`` placement buffer's with 91 loads, read up to 327.5 ps at FF against
+320 ps after detailed routing; the split took 61 of its loads and left no slew violation (run record Release 1.3,
+section Pins fixed: routing, ECO and sign-off). No other level's repair session in that run found a slew violation,
+so the step changes none of them.
+
 Where the plan was wrong
 ------------------------
 
@@ -2288,7 +2295,12 @@ Where the plan was wrong
 - The plan kept release 1.2's pins by keeping its floorplan settings, but the pin placer places pins by the netlist;
   the pins are now fixed from release 1.2's abstract.
 - The plan expected the clock tree to stay within release 1.2's skew. The late gated groups reached +37 ps after the
-  gate balance and the clk skew 73.7 ps at SS against the target of 50 ps, which is open.
+  gate balance, and the first full run, whose pins had moved, read a clk skew of 73.7 ps at SS against the target of
+  50 ps. The layout with release 1.2's pins reads 45.5 ps at SS and 27.1 ps at FF (``scripts/clock_tree.tcl``, run
+  record Release 1.3), within the targets.
+- The plan left slew to the repair stages. A placement buffer's net of 91 loads met the limit on estimated wires and
+  broke it by up to 7.5 ps at FF once routed, which ``repair_design`` does not see; the ECO stage now splits such a
+  net.
 
 Grid in the east strip
 ----------------------

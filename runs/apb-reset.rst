@@ -52,10 +52,10 @@ Slack at SS with extracted wires on the final databases of the release run of 08
      - +9,922.1 ps
      - +922.1 ps against 1,000 ps
      - +9,921.0 ps
-   * - release 1.3
-     - +9,905.0 ps (global route, placement wires)
-     - +738.0 ps against 833 ps (global route, placement wires)
-     - +9,905.1 ps (global route, placement wires)
+   * - release 1.3 (see section Release 1.3)
+     - +9,908.7 ps
+     - +741.7 ps against 833 ps
+     - +9,908.9 ps
 
 Release 1.0's path under the current SDC, from the script's report::
 
@@ -121,7 +121,24 @@ the flow (``FLOW FAIL: timing still fails after the ECO``) on 20 max-slew violat
    _062299_/A1                           320.00  327.28   -7.28 (VIOLATED)
    _062331_/A1                           320.00  323.15   -3.15 (VIOLATED)
 
-So release 1.3 has no final database from this run, and its sign-off against the new SDC was not run. Its row in the
-table above comes from its global-route database with wires estimated from placement (``PARASITICS=placement``), not
-from a final database. The release run exited with make's error status after 21,655 s, since release 1.3 failed.
-Release 1.3 stays open (``signoff/pending``).
+So release 1.3 has no final database from this run. On its global-route database, with wires estimated from
+placement, the path to the core's first stage had +738.0 ps against 833 ps. The release run exited with make's error
+status after 21,655 s, since release 1.3 failed.
+
+``repair_design`` judges its buffering on estimated wires, which put the net within the limit, so it left the net as
+it was. Commit 4ce55b5 gives the ECO stage a step after ``repair_design`` that moves the loads above three quarters of
+the limit to a copy of the driver at their centroid (run record Release 1.3, section Pins fixed: routing, ECO and
+sign-off). ``make rel13-signoff SIGNOFF_ARGS=--record`` then ran from the release run's detailed-route database in
+the development build. One ECO round gave 0 slew violations, +13.2 ps of setup at SS and +10.2 ps of hold at FF.
+The row of the table above comes from that final database. Its sign-off under the new SDC:
+
+- ``signoff run signoff/cjt_reconstructor_rel13.toml --record``: SIGNOFF PASS, 28 checks passed, with 15 SDC
+  exceptions. ``--record`` renewed release 1.3's 16 rows in ``runs/signoff.csv``, which came from the run of
+  220a2af, whose pins had moved.
+- ``signoff run ... --release --out build/signoff/rel13-release`` on the same database: SIGNOFF PASS, 29 checks
+  passed, ``lock``, ``goals`` and ``record`` (18 of 18) among them.
+- Every project check passed (``make rel13-checks``), the abstract and clock tree checks among them.
+
+No release run from a clean clone has built release 1.3 to its sign-off. The release run of 08e838b stopped at the
+ECO stage, and the database judged is that run's detailed route carried on in the development build, so release
+1.3's release run stays open in ``signoff/pending``.

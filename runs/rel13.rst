@@ -366,8 +366,7 @@ throughput, keep-out abstract and flat parent (+7.9 ps at FF in func and shift) 
   report and precoder pin at another position. The level sourced release 1.2's settings but left the pins to the pin
   placer, which placed them by the new netlist. Since then ``fixed_pins_file`` places every signal pin at release
   1.2's position and fails on any pin that lands elsewhere; the floorplan stage now reports "246 pins placed where
-  rel13/abstract_rel12.txt has them". The layout is being built again from the floorplan; the run ends with this
-  session's placement, and the views are not yet rebuilt.
+  rel13/abstract_rel12.txt has them". The layout was built again from the floorplan (sections Pins fixed below).
 - clock tree: clk skew 73.7 ps at SS (late insertion delay 335.8 to 409.5 ps) against the target of 50 ps; 157 port
   registers from -32.9 to +34.2 ps around the mean. The check stops at SS, so FF was not judged. Signoff's ``clocks``
   passes (clock skew 66.8 ps, port skew 31.4 ps), but the project's target is missed.
@@ -451,51 +450,178 @@ where rel13/abstract_rel12.txt has them".
   cells (0.07%). By the rule of this record (no overflow, timing within 5% of the period) detailed routing may start
   from it.
 
-The layout was not routed further in this session.
+That run stopped at global route; the next section routes the same layout.
+
+Pins fixed: routing, ECO and sign-off (release run of 08e838b, ECO stage of 4ce55b5)
+-------------------------------------------------------------------------------------
+
+The release run of 08e838b (``make signoff THREADS=8 RELEASE=1`` from a clean clone) built release 1.3 with the
+pins fixed and the APB reset bound of c64d8ac (run record APB reset bound to the core's synchronizer). Its global
+route repeated that of dff1108 exactly (55,790 cells, no overflow, -3.0 ps of setup at SS, -8.1 ps of hold at FF).
+Detailed routing took 4,973 s and left no violation and no antenna violation. The ECO stage then stopped the flow:
+
+- Before the ECO: func setup +13.17 ps at SS, hold -10.23 ps at FF (2 endpoints), shift hold -9.18 ps at FF, and 20
+  max-slew violations at FF in both modes, up to 327.45 ps against 320 ps.
+- All 20 are loads of ``net2548``, which the placement buffer ``place2554`` (``BUFx10``, fed by
+  ``u_datapath.lanes[1].term_lane.residue[4]_reg``) drives into 91 gate inputs over 84.4 fF. The slew is 13.7 ps at
+  the buffer's pin and grows along the routed wire: 61 of the loads read more than 240 ps, and the worst, in the
+  cluster 8 to 15 um north of the buffer, 327.5 ps at FF. At SS the same loads read up to 311.6 ps, under the limit.
+- ``repair_design`` in the stage's repair session reported "Found 1 slew violations" and one net repaired, with no
+  cell added or resized: it judges its buffering on estimated wires, which put the net within the limit. The second
+  round changed nothing, and the stage failed on the slew.
+
+Commit 4ce55b5 adds a step to the ECO stage's repair, after ``repair_design``: each net that still breaks the slew
+limit on the extracted wires keeps its near loads, and the loads above three quarters of the limit move to a copy of
+the driver placed at their centroid. ``make rel13-signoff SIGNOFF_ARGS=--record`` then ran from the release run's
+detailed-route database in the development build (the stages up to detailed routing were unchanged, so make started
+at the ECO stage):
+
+- Round 1 of the ECO, ``func``: ``eco_slew_04383`` (``BUFx10``) at (93.5, 105.6) um takes 61 of ``net2548``'s loads;
+  10 hold buffers and 3 mend buffers (``eco_mend_depth`` 2) as in the release run; 15 cells added, 73 reconnected,
+  28 nets routed again, no router violation, 914 s.
+- After round 1: func setup +13.20 ps at SS, hold +10.16 ps at FF; shift hold +11.58 ps at FF; no slew,
+  capacitance or fanout violation at either corner. The worst slew at FF is now 289.1 ps (``_053894_/A``, another
+  net).
+- The other levels' repair sessions in the release run of 08e838b reported no slew violation (no RSZ-0034), and
+  ``report_check_types -max_slew`` on release 1.0's and release 1.2's detailed-route databases, loaded as the repair
+  session loads them, lists none, so the step changes nothing there. The derivative and release 1.1 had no repair
+  round.
+
+Sign-off (``build/signoff/cjt_reconstructor_rel13/report.json``):
+
+.. code-block:: text
+
+   SIGNOFF PASS cjt_reconstructor_rel13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_lanes=12 bench_report_cycles=7296 synth_cells=56129 die_area_um2=17637 core_area_um2=16493
+     cell_area_um2=7645.8 wire_length_um=2.6182e+05 power_mw=41.994 period_ns=0.833 setup_slack_ns=0.013202
+     hold_slack_ns=0.010164 timed_endpoints=25660 exceptions=15 excepted_endpoints=160 max_delays_ns=11.833
+     report_cycle_margin=904
+
+``--record`` wrote the 16 figures to ``runs/signoff.csv`` in place of those of 220a2af. ``signoff run
+signoff/cjt_reconstructor_rel13.toml --release --out build/signoff/rel13-release`` on the same database then gave
+SIGNOFF PASS with 29 checks passed, ``lock``, ``goals`` and ``record`` (18 of 18) among them.
+
+Every project check passed on the layout (``build/rel13/checks/logs``, ``make rel13-checks``): scan shift (7 chains),
+four-state, SLVT share (0.07%: 39 SLVT, 6,650 RVT of 55,805 cells), outline, clock tree, throughput (7,296 cycles,
+margin 904), keep-out abstract, flat parent (+9.2 ps at FF in func and shift), the abstract (``ABSTRACT PASS``: 276
+lines equal to release 1.2's), and the SLVT bound failed below the share as it must. The clock slew check has nothing
+to judge (no clock-path slew limit in the SDC).
+
+- Clock tree (``scripts/clock_tree.tcl``): clk skew 45.5 ps at SS (late insertion delay 313.2 to 358.6 ps) and
+  27.1 ps at FF, against 50 and 30 ps; 157 port registers from -17.2 to +26.2 ps around the mean at SS. The first
+  full run, with the pins moved, read 73.7 ps at SS.
+- Signoff ``clocks``: clock skew 42.9 ps, latency 310.7 ps, port skew 23.9 ps at SS.
+- IR drop, fed at the 27 strap ends: 2.61% on VDD and 2.66% (18.6 mV) on VSS.
+- APB reset bound: ``make reset-path-rel13`` on the final database gives the path to the core's first stage +741.7
+  ps against 833 ps at SS (+9,908.7 ps under the SDC of c151cd2), and to the APB first stage +9,908.9 ps against
+  10 ns.
+
+Port budgets from the hand-off views (``build/rel13/views/reports/port_budgets_*.txt``; worst port of each
+interface, ps; offset is the largest distance of a port register's clock arrival from the mean at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Offset SS
+   * - Report inputs
+     - +35.0
+     - +44.4
+     - +10.5
+     - 17.2
+   * - ``report_ready``
+     - +148.7
+     - +156.0
+     - +73.0
+     - 11.7
+   * - Precoder outputs
+     - +82.0
+     - +115.7
+     - +56.3
+     - 11.5
+   * - ``precoder_ready``
+     - +13.5
+     - +52.9
+     - +23.6
+     - 11.5
+   * - Scan inputs
+     - +38.1
+     - +78.9
+     - +30.7
+     - 26.2
+   * - Scan outputs
+     - +45.7
+     - +112.2
+     - +49.8
+     - 13.7
+   * - APB inputs, outputs
+     - +4,242.7, +4,580.3
+     - +73.6, +100.3
+     - +30.2, +45.4
+     - 3.8
+
+Not run on this layout: ``scripts/cell_kinds.tcl``, ``scripts/hold_buffers.tcl`` and ``scripts/hold_classes.tcl``,
+DRC draws beyond signoff's own (39 of 192 windows), and a release run from a clean clone: the database judged comes
+from the release run of 08e838b through detailed routing and from the development build after it.
 
 Before and after
 ----------------
 
-Release 1.2 from its release run of 5a7401d, release 1.3 from the development run of 220a2af (both signoff's
-``report.json`` unless named).
+Release 1.2 from its release run of 5a7401d; release 1.3 from the first full run of 220a2af (pins moved) and from
+the sign-off of the layout with release 1.2's pins (release run of 08e838b to detailed routing, ECO stage of 4ce55b5;
+section above). All from signoff's ``report.json`` unless named.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2
-     - Release 1.3
+     - Release 1.3, 220a2af
+     - Release 1.3, pins fixed
    * - Clock period
      - 1.000 ns
+     - 0.833 ns
      - 0.833 ns
    * - Setup at SS, hold at FF
      - +40.2 ps, +10.0 ps
      - +9.3 ps, +10.0 ps
+     - +13.2 ps, +10.2 ps
    * - Placed cells, cell area
      - 54,803, 7,523.3 um\ :sup:`2`
      - 56,402, 7,688.9 um\ :sup:`2`
+     - 55,805, 7,645.8 um\ :sup:`2`
    * - Wire length
      - 257,511 um
      - 264,190 um
+     - 261,819 um
    * - Vt mix (SLVT, RVT)
      - 2 cells, 12.6%
      - 92 cells (0.16%), 7,190 (12.7%)
-   * - Flow's repair buffers, hold buffers
+     - 39 cells (0.07%), 6,650 (11.9%)
+   * - Flow's timing repair buffers (``final_cells.txt``)
      - see runs/rel12
-     - 3,736 timing repair buffers (``final_cells.txt``)
+     - 3,736
+     - 3,141
    * - Power, clock, sequential, combinational, leakage
      - 37.02, 4.20, 6.18, 6.60, 1.09 mW
      - 42.07, 5.12, 7.51, 8.06, 1.09 mW
+     - 41.99, 5.09, 7.51, 8.01, 1.09 mW
    * - IR drop at the strap ends
      - 2.32% (16.3 mV)
      - 2.64% (18.5 mV)
+     - 2.66% (18.6 mV)
    * - Clock skew, latency, port skew (signoff)
      - 28.6, 303.8, 13.5 ps
      - 66.8, 349.8, 31.4 ps
+     - 42.9, 310.7, 23.9 ps
    * - Utilization
      - 60.6%
      - 61.6%
+     - 61.4%
 
-Endpoints by slack band: release 1.2's at 0.833 ns are in section Baseline; release 1.3 has no failing endpoint.
-Cells by kind and hold buffers by class were not counted for this run (``scripts/cell_kinds.tcl`` and
-``scripts/hold_buffers.tcl`` not run); they are for the run after the pin fix.
+Endpoints by slack band: release 1.2's at 0.833 ns are in section Baseline; release 1.3 has no failing endpoint in
+either run. Cells by kind and hold buffers by class were not counted for either release 1.3 layout
+(``scripts/cell_kinds.tcl`` and ``scripts/hold_buffers.tcl`` not run).

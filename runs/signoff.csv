@@ -65,17 +65,17 @@ cjt_reconstructor_rel12,timed_endpoints,25424
 cjt_reconstructor_rel12,wire_length_um,257511
 cjt_reconstructor_rel13,bench_lanes,12
 cjt_reconstructor_rel13,bench_report_cycles,7296
-cjt_reconstructor_rel13,cell_area_um2,7688.91
+cjt_reconstructor_rel13,cell_area_um2,7645.81
 cjt_reconstructor_rel13,core_area_um2,16493.3
 cjt_reconstructor_rel13,die_area_um2,17637.3
 cjt_reconstructor_rel13,excepted_endpoints,160
-cjt_reconstructor_rel13,exceptions,14
-cjt_reconstructor_rel13,hold_slack_ns,0.010008
+cjt_reconstructor_rel13,exceptions,15
+cjt_reconstructor_rel13,hold_slack_ns,0.010164
 cjt_reconstructor_rel13,max_delays_ns,11.833
 cjt_reconstructor_rel13,period_ns,0.833
-cjt_reconstructor_rel13,power_mw,42.0731
+cjt_reconstructor_rel13,power_mw,41.9937
 cjt_reconstructor_rel13,report_cycle_margin,904
-cjt_reconstructor_rel13,setup_slack_ns,0.009327
+cjt_reconstructor_rel13,setup_slack_ns,0.013202
 cjt_reconstructor_rel13,synth_cells,56129
 cjt_reconstructor_rel13,timed_endpoints,25660
-cjt_reconstructor_rel13,wire_length_um,264190
+cjt_reconstructor_rel13,wire_length_um,261819

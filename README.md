@@ -26,31 +26,29 @@ on each level (29 on release 1.1) but failed `record` on the count of SDC except
 of each level in `runs/signoff.csv` (commit 032e1c8), and `signoff run --release` on the same databases then gave
 SIGNOFF PASS on all four: 29 checks passed on release 1.0, the derivative and release 1.2 and 30 on release 1.1,
 `lock` and `record` among them on each and `frozen` on release 1.1. No release run has been made from a clean clone
-of the commit with the renewed rows. Release 1.3 is still open. The release run rebuilt it through global route
-exactly as the development run of c151cd2 and through detailed routing (+13.2 ps of setup at SS), but its ECO stage
-stopped the flow on 20 max-slew violations at FF, all loads of one placement buffer's net, up to 7.5 ps over 320 ps
-(run record APB reset bound to the core's synchronizer, section Release 1.3). Release 1.3 therefore has no final
-database and no sign-off against the new SDC. On its global-route database, with wires estimated from placement, the
-path has +738.0 ps against 833 ps. The release run exited with make's error status after 21,655 s for that reason. CI (`.ci/run`, empty HOME) on a clean clone of 032e1c8 exited 0 in 1,823 s, beside the release run and the
-sign-off re-runs.
+of the commit with the renewed rows. In the same release run, release 1.3's ECO stage stopped its flow on 20
+max-slew violations at FF, all loads of one placement buffer's net, and make exited with its error status after
+21,655 s. Commit 4ce55b5 lets the ECO stage split such a net, and release 1.3 was then finished and signed off from
+that run's detailed-route database (next paragraph): its path to the core's first stage has +741.7 ps against
+833 ps at SS. CI (`.ci/run`, empty HOME) on a clean clone of 4ce55b5 exited 0 in 1,466 s, beside release 1.3's ECO
+stage and sign-off; on 032e1c8 it had exited 0 in 1,823 s.
 
-**Release 1.3 (1.2 GHz grade), open.** Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns in release
-1.2's abstract (section Release 1.3 below). Its development run of commit 220a2af built the layout, GDS and views in
-`build/rel13` and `signoff run signoff/cjt_reconstructor_rel13.toml --record` gave SIGNOFF PASS with 28 checks
-passed (setup +9.3 ps at SS, hold +10.0 ps at FF, 42.07 mW, IR drop 2.64% at the strap ends), but three of the
-project's checks failed on it: the abstract check (the pin placer had moved the pins, so the LEF differs from
-release 1.2's), the clock tree check (clk skew 73.7 ps at SS against 50 ps) and the four-state check (Icarus
-rejected one line of the framing patch). The four-state failure is fixed in 82b986b with a netlist identical byte
-for byte, and the check passes on the fixed sources. The pins are now placed where release 1.2's LEF has them
-(`fixed_pins_file`), and the layout has been built again through global route only (commit dff1108: no
-overflow, -3.0 ps of setup at SS and -8.1 ps of hold at FF before the ECO stage; clk skew 49.2 ps at SS and 35.1 ps
-at FF on the tree database with placement wires, against 64.8 and 45.5 ps in the first run by the same method). The
-release run of 08e838b repeated that global route, and its ECO stage stopped release 1.3's flow after detailed
-routing (above).
-`signoff/pending` lists the three open items. Releases 1.0, 1.1 and 1.2 and the derivative are
-unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep their old
-behaviour where a level does not set the new values. CI on a clean clone of e7b4d95 (`.ci/run`, empty HOME) exited 0
-in 956 s, with every level's function checks, placement and early sign-off and release 1.3's benches and coverage.
+**Release 1.3 (1.2 GHz grade), signed off, not released.** Release 1.3 is release 1.2's design closed with `clk` at
+0.833 ns in release 1.2's abstract (section Release 1.3 below). Its layout with release 1.2's pins was built by the
+release run of 08e838b through detailed routing (the global route of dff1108 repeated exactly; no router violation).
+`make rel13-signoff SIGNOFF_ARGS=--record` at commit 4ce55b5 then ran the ECO stage, final stage, GDS, views,
+sign-off and project checks on that database in the development build. One ECO round moved 61 of the 91 loads of
+the slow net to a copy of its `BUFx10` and repaired hold, with no slew violation left. `signoff run
+signoff/cjt_reconstructor_rel13.toml --record` gave SIGNOFF PASS with 28 checks passed and renewed release 1.3's rows
+of `runs/signoff.csv`, and `--release` on the same database SIGNOFF PASS with 29, `lock`, `goals` and `record`
+among them: setup +13.2 ps at SS, hold +10.2 ps at FF, 41.99 mW, IR drop 2.66% at the strap ends. Every project
+check passed, among them the abstract check (the LEF equals release 1.2's) and the clock tree check (clk skew 45.5 ps
+at SS, 27.1 ps at FF). The first full run of 220a2af, whose pins the pin placer had moved, had failed both; its
+four-state failure was fixed in 82b986b with an identical netlist. Open: no release run from a clean clone has built
+release 1.3 to its sign-off, so it is not released; `signoff/pending` lists that item. Releases 1.0, 1.1 and 1.2 and
+the derivative are unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep
+their old behaviour where a level does not set the new values, and the ECO stage's split of slow nets found nothing
+to split in any other level's repair session of the release run of 08e838b.
 
 **Release 1.2, SIGNOFF PASS under the release bars.** The release run, `make signoff THREADS=8 RELEASE=1` from a
 clean clone of commit 5a7401d with the locked files beside it, built all four levels from their sources and exited 0
@@ -216,15 +214,15 @@ Known limits of release 1.2:
   (`scripts/hold_classes.tcl`). The flat parent of two instances reads +9.0 ps at FF in both modes.
 - Nothing was measured on silicon.
 
-## Release 1.3 (1.2 GHz grade, open)
+## Release 1.3 (1.2 GHz grade, signed off, not released)
 
-![Routed layout, release 1.3, development run of 220a2af](doc/images/rel13_final.png)
+![Routed layout, release 1.3, pins fixed](doc/images/rel13_final.png)
 
-Cells and macros of release 1.3's development run of commit 220a2af, drawn as above. Its pins are not release 1.2's
-(section Status), so this layout is not the release.
+Cells and macros of release 1.3's layout with release 1.2's pins (release run of 08e838b through detailed routing,
+ECO stage of 4ce55b5), drawn as above.
 
 Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns (1/1.2 GHz rounded down) in `func` at SS, with
-release 1.2's outline, macro places, keep-out and M9 straps, and with its pins since the fix after the first run.
+release 1.2's outline, macro places, keep-out, M9 straps and pins.
 The level builds in `build/rel13` from release 1.1's sources with four RTL patches of its own in `rel13/`: the power
 accumulator's squares over three cycles, the report parser's field readiness, the precoder output stage (with
 `precoder_valid` from a register) and the report framing. `rel13/settings.tcl` sources release 1.2's settings and
@@ -232,26 +230,29 @@ adds the grade's. The func SDC takes the period from `clk_period_ps`, which the 
 configuration set to 833. The specification's section Release 1.3 and the run record Release 1.3 (runs/rel13) give
 the baseline that decided the RTL changes, the trials and the runs.
 
-| Target | Limit or goal | Development run of 220a2af |
+| Target | Limit or goal | Layout with release 1.2's pins (08e838b, 4ce55b5) |
 |---|---|---|
-| Setup at SS, 0.833 ns, ports included | at least 0 | +9.3 ps (TT +86.8, FF +121.8) |
-| Hold at FF | at least +5.0 ps (goal) | +10.0 ps (SS +29.7, TT +18.4) |
-| Die area and abstract | at most 17,638 um2; release 1.2's LEF | 17,637.3 um2; pins differ (fixed since, not yet rebuilt) |
-| SLVT share | at most 32% | 0.16% (92 of 56,402 cells; RVT 12.7%) |
-| Power, workload at TT | at most 45.0 mW (goal) | 42.07 mW (estimate) |
-| Static IR drop at the strap ends | 3% per rail | 2.64% (18.5 mV), an estimate |
+| Setup at SS, 0.833 ns, ports included | at least 0 | +13.2 ps (TT +91.3, FF +128.2) |
+| Hold at FF | at least +5.0 ps (goal) | +10.2 ps (SS +32.1, TT +18.7) |
+| Die area and abstract | at most 17,638 um2; release 1.2's LEF | 17,637.3 um2; LEF equal to release 1.2's (`make rel13-abstract`) |
+| SLVT share | at most 32% | 0.07% (39 of 55,805 cells; RVT 11.9%) |
+| Power, workload at TT | at most 45.0 mW (goal) | 41.99 mW (estimate) |
+| Static IR drop at the strap ends | 3% per rail | 2.66% (18.6 mV), an estimate |
 | Latency, table read to accumulator | at most 16 cycles | 14, 15 for a two-pass port (`a_port_latency` held in every run) |
 | Cycles per full report | at most 8,200 | 7,296 |
-| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 73.7 ps at SS (missed); FF not run |
-| Clock skew, latency, port skew (signoff `clocks`) | signoff's bars | 66.8 ps, 349.8 ps, 31.4 ps (passes) |
-| Flat parent of two instances, hold at FF | at least 0 | +7.9 ps (func) |
+| Max slew, capacitance | Liberty's limits | worst slew 289.1 ps at FF against 320 ps, after the ECO's split of one net |
+| `clk` skew, `scripts/clock_tree.tcl` | 50 ps at SS, 30 ps at FF | 45.5 ps, 27.1 ps |
+| Clock skew, latency, port skew (signoff `clocks`) | signoff's bars | 42.9 ps, 310.7 ps, 23.9 ps (passes) |
+| Flat parent of two instances, hold at FF | at least 0 | +9.2 ps (func and shift) |
+| Path from `apb_presetn` to the core's first stage | one `clk` period, 833 ps | +741.7 ps at SS (`make reset-path-rel13`) |
 | Coverage, mutants | 90%; 85% and 70% | 99.6% lines, 98.3% branches; 96.7%, 100% |
 
-Every figure of the table comes from `build/signoff/cjt_reconstructor_rel13/report.json` of the run of 220a2af,
-except the skew (`build/rel13/checks/logs/clock_tree_SS.log`), the SLVT share (`slvt_share.log`) and the flat parent
-(`build/rel13/checks/flat/logs/flat_parent_func.log`). Copies of those reports are kept in `build/rel13/trial/full1`
-of the development build, which is not committed; the run record quotes them. The placed picture is
-`doc/images/rel13_placed.png`.
+Every figure of the table comes from `build/signoff/cjt_reconstructor_rel13/report.json` of `make rel13-signoff
+SIGNOFF_ARGS=--record` at commit 4ce55b5, except the skew (`build/rel13/checks/logs/clock_tree_*.log`), the SLVT
+share (`slvt_share.log`), the flat parent (`build/rel13/checks/flat/logs/flat_parent_*.log`) and the reset path
+(`reset_path_new.log`) of the same run; the run record Release 1.3 quotes them. The first full run of 220a2af (pins
+moved) read +9.3 ps of setup, a clk skew of 73.7 ps at SS and 42.07 mW (run record Release 1.3, section Before and
+after). The placed picture is `doc/images/rel13_placed.png`.
 
 Release 1.3 has make targets of its own, and its flow runs at 8 threads:
 
@@ -273,8 +274,12 @@ Found on the way, and listed as weaknesses:
   first repair pass, the resizer leaves it out of the second. Release 1.3 repairs without Vt swaps first and then
   swaps (`slvt_repair_by_swap`). The other levels keep their order, and their SLVT share of 0% comes from it.
 - The late gated clock groups (up to +37 ps after the gate balance) set the clk skew; the pass of release 1.2's gate
-  balance cannot speed a late group, moving late gates up the tree made it worse, and ICGx4 did not help.
-- The placed IR estimate (2.19%) has no clock tree; signoff's figure on the routed layout is 2.64%.
+  balance cannot speed a late group, moving late gates up the tree made it worse, and ICGx4 did not help. With
+  release 1.2's pins the skew is 45.5 ps at SS, 4.5 ps inside the target.
+- The placed IR estimate (2.19%) has no clock tree; signoff's figure on the routed layout is 2.66%.
+- The placement and tree stages still buffer on estimated wires, so a routed net can break the slew limit; the ECO
+  stage then splits it (one net in release 1.3), at the cost of an ECO round's routing. The split's threshold, three
+  quarters of the limit, was set from that one net and is not derived.
 - Mutant draws on the changed modules (default and seeds 1 to 4) left 8 survivors in the changed files, among them
   the new `ready_7` comparison and the reset value of `precoder_last` (runs/rel13); no test was added, since the
   locked benches cannot change and a project bench does not count at a release.
