@@ -20,10 +20,9 @@ development run of commit b011107. Rows R1 to R4 come from the review of release
 outline with its tie cells and leakage recovered (Specification, section Release 1.2). Their status is that of the
 release run of commit 5a7401d, which repeated the development run of commit 282390c (run record Release 1.2:
 outline, tie cells and power recovery). Rows S1 to S4 come from the review of release 1.3, release 1.2's design at
-0.833 ns in release 1.2's abstract (Specification, section Release 1.3). Their status is that of the layout with
-release 1.2's pins, which the release run of commit 08e838b built through detailed routing and the ECO stage of
-commit 4ce55b5 finished in the development build (run record Release 1.3); release 1.3 has no release run that
-reached its sign-off yet.
+0.833 ns in release 1.2's abstract (Specification, section Release 1.3). Their status is that of the release run
+of commit ca34890 (``make rel13-signoff RELEASE=1`` from a clean clone), which repeated the layout that the ECO stage
+of commit 4ce55b5 finished on the detailed-route database of the release run of 08e838b (run record Release 1.3).
 
 .. list-table::
    :header-rows: 1

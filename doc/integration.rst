@@ -949,15 +949,14 @@ The project's scan shift simulation passed through all eight chains of the final
 Release 1.3
 ===========
 
-Release 1.3, the 1.2 GHz grade of ``cjt_reconstructor``, is not released (Release 1.3, the release note). It keeps
+Release 1.3, the 1.2 GHz grade of ``cjt_reconstructor``, is signed off (Release 1.3, the release note). It keeps
 release 1.2's abstract: outline, pin positions and shapes, macro places, keep-out and M9 straps, so a SoC that holds
 release 1.2's slot will take it without a change of floorplan. Its ports, budgets in absolute time (report 400 ps,
 precoder 500 ps, APB 5 ns), modes and scan chains are release 1.2's; the ``func`` SDC and the Liberty models carry
 ``clk`` at 833 ps.
 
-The figures below come from the signed-off layout with release 1.2's pins (release run of 08e838b through detailed
-routing, ECO stage of 4ce55b5; run record Release 1.3, section Pins fixed: routing, ECO and sign-off). They are for
-planning only until a release run has repeated that layout.
+The figures below come from the signed-off layout (run record Release 1.3, sections Pins fixed: routing, ECO and
+sign-off, and Release run; the release run of ca34890 repeated the layout of 4ce55b5's run).
 
 - Port slack at SS from the views' port budgets (worst port of each interface): report inputs +35.0 ps,
   ``report_ready`` +148.7 ps, precoder outputs +82.0 ps, ``precoder_ready`` +13.5 ps; report inputs' hold +10.5 ps at

@@ -139,6 +139,7 @@ The row of the table above comes from that final database. Its sign-off under th
   passed, ``lock``, ``goals`` and ``record`` (18 of 18) among them.
 - Every project check passed (``make rel13-checks``), the abstract and clock tree checks among them.
 
-No release run from a clean clone has built release 1.3 to its sign-off. The release run of 08e838b stopped at the
-ECO stage, and the database judged is that run's detailed route carried on in the development build, so release
-1.3's release run stays open in ``signoff/pending``.
+Release 1.3's own release run, ``make rel13-signoff RELEASE=1`` from a clean clone of commit ca34890, then built
+the level from its sources and exited 0 in 8,795 s with the same final DEF, SIGNOFF PASS under the release bars (29
+checks, ``record`` 18 of 18) and every project check passing; ``make reset-path-rel13`` on its final database gave
+the same +741.7 ps (run record Release 1.3, section Release run).

@@ -443,10 +443,21 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0
      - 0 router violations, 0 DRC markers judged
      - 59,488 (release 1.0)
-   * - release 1.3 from the release run's detailed route, ECO stage splitting the slow net (:doc:`rel13`, :doc:`apb-reset`)
+   * - release 1.3 from the release run's detailed route, ECO stage splitting the slow net (:doc:`rel13`,
+       :doc:`apb-reset`)
      - 4ce55b5 on the detailed-route database of 08e838b
      - sign-off: SIGNOFF PASS (28 checks, ``--record``), then under the release bars (29, ``record`` 18 of 18); every
        project check passing, abstract and clock tree (45.5 ps at SS, 27.1 ps at FF) among them
+     - +13.2
+     - 0
+     - +10.2 at FF
+     - 0
+     - 0 router violations, 0 DRC markers judged
+     - 55,805, die 17,637.3
+   * - release run of release 1.3 (:doc:`rel13`)
+     - ca34890
+     - ``make rel13-signoff RELEASE=1`` from a clean clone, exit 0 in 8,795 s; final DEF equal to 4ce55b5's run;
+       SIGNOFF PASS under the release bars (29 checks, ``record`` 18 of 18); every project check passing
      - +13.2
      - 0
      - +10.2 at FF

@@ -564,15 +564,36 @@ interface, ps; offset is the largest distance of a port register's clock arrival
      - 3.8
 
 Not run on this layout: ``scripts/cell_kinds.tcl``, ``scripts/hold_buffers.tcl`` and ``scripts/hold_classes.tcl``,
-DRC draws beyond signoff's own (39 of 192 windows), and a release run from a clean clone: the database judged comes
-from the release run of 08e838b through detailed routing and from the development build after it.
+and DRC draws beyond signoff's own (39 of 192 windows).
+
+Release run (commit ca34890)
+----------------------------
+
+``make rel13-signoff RELEASE=1`` from a clean clone of commit ca34890, with the locked files beside it, built
+release 1.3 from its sources alone on the machine and exited 0 in 8,795 s (log of the run; stage times in
+``build/rel13/flow/logs/runtime.txt`` of the clone: synthesis 269 s, global placement 509 s, global route 1,725 s,
+detailed routing 1,907 s, ECO stage 1,153 s, views 1,009 s with the workload simulation).
+
+- The synthesis and scan netlists, the placed DEF and the tree-repair database equal those of the release run of
+  08e838b byte for byte; the global-route guides and the DEF written from the global-route database are equal too
+  (the two ``.odb`` files differ in bytes that the DEF does not carry). The ECO stage's timing before its round
+  equals that run's report to the line.
+- The ECO round was that of 4ce55b5's run (15 cells added, 73 reconnected, 28 nets routed again, no router
+  violation, 790 s), and the final DEF and the layout picture equal that run's byte for byte. The LEF differs only in
+  the commit named in its header, and the abstract check passes on it.
+- ``signoff run signoff/cjt_reconstructor_rel13.toml --release``: SIGNOFF PASS, 29 checks passed, ``lock``,
+  ``goals`` and ``record`` (18 of 18 against the rows of 4ce55b5's run) among them, with the same figures line.
+- Every project check passed; the clock tree, SLVT share, reset path, abstract and throughput logs equal those of
+  4ce55b5's run but for paths and commit names, and the flat parent reads +9.2 ps at FF in func and shift.
+- The release run covers release 1.3 alone. No release run of all five levels from one clean clone has been made
+  since 08e838b.
 
 Before and after
 ----------------
 
 Release 1.2 from its release run of 5a7401d; release 1.3 from the first full run of 220a2af (pins moved) and from
 the sign-off of the layout with release 1.2's pins (release run of 08e838b to detailed routing, ECO stage of 4ce55b5;
-section above). All from signoff's ``report.json`` unless named.
+the release run of ca34890 repeated it). All from signoff's ``report.json`` unless named.
 
 .. list-table::
    :header-rows: 1

@@ -33,10 +33,10 @@ that run's detailed-route database (next paragraph): its path to the core's firs
 833 ps at SS. CI (`.ci/run`, empty HOME) on a clean clone of 4ce55b5 exited 0 in 1,466 s, beside release 1.3's ECO
 stage and sign-off; on 032e1c8 it had exited 0 in 1,823 s.
 
-**Release 1.3 (1.2 GHz grade), signed off, not released.** Release 1.3 is release 1.2's design closed with `clk` at
-0.833 ns in release 1.2's abstract (section Release 1.3 below). Its layout with release 1.2's pins was built by the
-release run of 08e838b through detailed routing (the global route of dff1108 repeated exactly; no router violation).
-`make rel13-signoff SIGNOFF_ARGS=--record` at commit 4ce55b5 then ran the ECO stage, final stage, GDS, views,
+**Release 1.3 (1.2 GHz grade), SIGNOFF PASS under the release bars.** Release 1.3 is release 1.2's design closed
+with `clk` at 0.833 ns in release 1.2's abstract (section Release 1.3 below). Its layout with release 1.2's pins was
+built by the release run of 08e838b through detailed routing (the global route of dff1108 repeated exactly; no
+router violation). `make rel13-signoff SIGNOFF_ARGS=--record` at commit 4ce55b5 then ran the ECO stage, final stage, GDS, views,
 sign-off and project checks on that database in the development build. One ECO round moved 61 of the 91 loads of
 the slow net to a copy of its `BUFx10` and repaired hold, with no slew violation left. `signoff run
 signoff/cjt_reconstructor_rel13.toml --record` gave SIGNOFF PASS with 28 checks passed and renewed release 1.3's rows
@@ -44,8 +44,14 @@ of `runs/signoff.csv`, and `--release` on the same database SIGNOFF PASS with 29
 among them: setup +13.2 ps at SS, hold +10.2 ps at FF, 41.99 mW, IR drop 2.66% at the strap ends. Every project
 check passed, among them the abstract check (the LEF equals release 1.2's) and the clock tree check (clk skew 45.5 ps
 at SS, 27.1 ps at FF). The first full run of 220a2af, whose pins the pin placer had moved, had failed both; its
-four-state failure was fixed in 82b986b with an identical netlist. Open: no release run from a clean clone has built
-release 1.3 to its sign-off, so it is not released; `signoff/pending` lists that item. Releases 1.0, 1.1 and 1.2 and
+four-state failure was fixed in 82b986b with an identical netlist. The release run of release 1.3, `make
+rel13-signoff RELEASE=1` from a clean clone of commit ca34890 with the locked files beside it, then built the level
+from its sources and exited 0 in 8,795 s. Synthesis, placement, the tree and global route repeated the release run
+of 08e838b (netlists and DEFs equal), the final DEF and the layout picture equal those of the development build
+byte for byte, `signoff run --release` gave SIGNOFF PASS with 29 checks passed (`record` 18 of 18 against the rows
+of 4ce55b5's run), and every project check passed. Nothing of release 1.3 is open, and `signoff/pending` does not
+exist. Not run: a release run of all five levels from one clean clone since 08e838b; the later commits touch the
+other levels only through the ECO stage's split step and the renewed `exceptions` rows. Releases 1.0, 1.1 and 1.2 and
 the derivative are unchanged in their settings and stage behaviour; the shared scripts that release 1.3 changed keep
 their old behaviour where a level does not set the new values, and the ECO stage's split of slow nets found nothing
 to split in any other level's repair session of the release run of 08e838b.
@@ -214,12 +220,12 @@ Known limits of release 1.2:
   (`scripts/hold_classes.tcl`). The flat parent of two instances reads +9.0 ps at FF in both modes.
 - Nothing was measured on silicon.
 
-## Release 1.3 (1.2 GHz grade, signed off, not released)
+## Release 1.3 (1.2 GHz grade)
 
 ![Routed layout, release 1.3, pins fixed](doc/images/rel13_final.png)
 
-Cells and macros of release 1.3's layout with release 1.2's pins (release run of 08e838b through detailed routing,
-ECO stage of 4ce55b5), drawn as above.
+Cells and macros of release 1.3 (release run of commit ca34890; the same picture, byte for byte, as the run of
+4ce55b5 on the detailed-route database of the release run of 08e838b), drawn as above.
 
 Release 1.3 is release 1.2's design closed with `clk` at 0.833 ns (1/1.2 GHz rounded down) in `func` at SS, with
 release 1.2's outline, macro places, keep-out, M9 straps and pins.
@@ -230,7 +236,7 @@ adds the grade's. The func SDC takes the period from `clk_period_ps`, which the 
 configuration set to 833. The specification's section Release 1.3 and the run record Release 1.3 (runs/rel13) give
 the baseline that decided the RTL changes, the trials and the runs.
 
-| Target | Limit or goal | Layout with release 1.2's pins (08e838b, 4ce55b5) |
+| Target | Limit or goal | Release 1.3 (release run of ca34890) |
 |---|---|---|
 | Setup at SS, 0.833 ns, ports included | at least 0 | +13.2 ps (TT +91.3, FF +128.2) |
 | Hold at FF | at least +5.0 ps (goal) | +10.2 ps (SS +32.1, TT +18.7) |
@@ -250,7 +256,8 @@ the baseline that decided the RTL changes, the trials and the runs.
 Every figure of the table comes from `build/signoff/cjt_reconstructor_rel13/report.json` of `make rel13-signoff
 SIGNOFF_ARGS=--record` at commit 4ce55b5, except the skew (`build/rel13/checks/logs/clock_tree_*.log`), the SLVT
 share (`slvt_share.log`), the flat parent (`build/rel13/checks/flat/logs/flat_parent_*.log`) and the reset path
-(`reset_path_new.log`) of the same run; the run record Release 1.3 quotes them. The first full run of 220a2af (pins
+(`reset_path_new.log`) of the same run; the run record Release 1.3 quotes them. The release run of ca34890 gave the
+same signoff figures, the same clock tree, SLVT, flat-parent and reset-path lines, and the same final DEF. The first full run of 220a2af (pins
 moved) read +9.3 ps of setup, a clk skew of 73.7 ps at SS and 42.07 mW (run record Release 1.3, section Before and
 after). The placed picture is `doc/images/rel13_placed.png`.
 
