@@ -465,8 +465,8 @@ and TNS are setup at SS unless noted. A dash marks a figure that the run's last 
      - 0 router violations, 0 DRC markers judged
      - 55,805, die 17,637.3
    * - CI, ``.ci/run`` on a clean clone with an empty HOME
-     - 4ce55b5
-     - exit 0 in 1,466 s, beside release 1.3's ECO stage and sign-off
+     - 4ce55b5 and 42f9b9c
+     - exit 0 in 1,466 s beside release 1.3's ECO stage and sign-off, and in 1,421 s
      - \-
      - \-
      - \-

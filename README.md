@@ -30,8 +30,8 @@ of the commit with the renewed rows. In the same release run, release 1.3's ECO 
 max-slew violations at FF, all loads of one placement buffer's net, and make exited with its error status after
 21,655 s. Commit 4ce55b5 lets the ECO stage split such a net, and release 1.3 was then finished and signed off from
 that run's detailed-route database (next paragraph): its path to the core's first stage has +741.7 ps against
-833 ps at SS. CI (`.ci/run`, empty HOME) on a clean clone of 4ce55b5 exited 0 in 1,466 s, beside release 1.3's ECO
-stage and sign-off; on 032e1c8 it had exited 0 in 1,823 s.
+833 ps at SS. CI (`.ci/run`, empty HOME) on a clean clone of 42f9b9c exited 0 in 1,421 s, and on 4ce55b5 in
+1,466 s beside release 1.3's ECO stage and sign-off.
 
 **Release 1.3 (1.2 GHz grade), SIGNOFF PASS under the release bars.** Release 1.3 is release 1.2's design closed
 with `clk` at 0.833 ns in release 1.2's abstract (section Release 1.3 below). Its layout with release 1.2's pins was
