@@ -239,8 +239,8 @@ and sets ``precoder_last`` on the final beat. Reports are sent in the order in w
 accepted. A malformed report sends no beat. A layer whose power is zero is sent as beats whose I and Q fields are 0,
 with their position fields as usual. The first beat of a report is sent only after the whole report has been received
 and checked. While ``precoder_ready`` is 1, the oldest report that has been received whole and is not malformed sends
-a beat at most 2,000 ``clk`` cycles after the latest of its last word, its previous beat and the rise of
-``precoder_ready``.
+a beat at most 2,000 ``clk`` cycles after the latest of its last word, the previous beat on the stream and the rise
+of ``precoder_ready``.
 
 
 Registers
@@ -420,12 +420,14 @@ Both reset ports are active low and can be asserted at any time, asynchronously 
 while its reset is asserted, because the resets are synchronous inside the block. ``apb_presetn`` also goes through a
 synchronizer on ``clk``, where it clears the core's configuration word and pending events, so ``clk`` must run during
 an APB reset as well. A two-stage synchronizer passes both edges of each reset. The internal reset of a domain
-therefore begins at the second or third rising edge of its clock after the port falls, and ends at the second or
-third rising edge after the port rises. The first edge of the internal reset is the edge at which it begins. Up to
-and including that edge the domain works normally, so a word, a beat or an APB access can still complete there.
-After it ``report_ready`` and ``precoder_valid`` are 0, so no word or beat moves at a later edge until the internal
-core reset ends, and ``apb_pready`` is 0 during the APB reset. In ``scan_mode`` the synchronizers are bypassed and the
-internal resets follow the ports.
+therefore begins at the second or third rising edge of its clock after the port falls, and ends at the second or third
+rising edge after the port rises. In release 1.3 the core's reset synchronizer has three stages, so its internal reset
+begins at the third or fourth ``clk`` edge after ``rst_n`` falls and ends at the third or fourth after it rises. The
+first edge of the internal reset is the edge at which it begins. Up to and including that edge the domain works
+normally, so a word, a beat or an APB access can still complete there. After it ``report_ready`` and
+``precoder_valid`` are 0, so no word or beat moves at a later edge until the internal core reset ends, and
+``apb_pready`` is 0 during the APB reset. In ``scan_mode`` the synchronizers are bypassed and the internal resets
+follow the ports.
 
 Minimum lengths
 ---------------
@@ -460,8 +462,8 @@ Core reset alone
 - A word can still move at the first edge of the internal reset. After that edge ``report_ready`` is 0, so no word is
   accepted until the internal reset ends.
 - A beat held on the precoder stream can still move at the first edge of the internal reset, the second or third
-  ``clk`` edge after ``rst_n`` falls. After that edge ``precoder_valid`` is 0 and a beat not taken is lost. This is
-  the only allowed exception to the valid and ready rules.
+  ``clk`` edge after ``rst_n`` falls (the third or fourth in release 1.3). After that edge ``precoder_valid`` is 0 and
+  a beat not taken is lost. This is the only allowed exception to the valid and ready rules.
 - All reports in the core are abandoned, whether they are being received, queued or sent. None of their remaining
   beats are sent, and a report that was being sent ends without ``precoder_last``.
 - The registers keep their values, and STATUS.busy falls. Events counted in the core and not yet in a transfer when
@@ -473,8 +475,9 @@ Core reset alone
   ``report_first`` arrives and starts a new report. The tail of a report that the reset interrupted is discarded in
   this way.
 - A first word waiting when ``rst_n`` rises is accepted once the word has arrived, at most 6 ``apb_pclk`` + 1 ``clk``
-  cycles after the rise (61 ns at the nominal clocks). The worst case is a configuration transfer in flight when a
-  reset of the minimum length begins. Without a transfer in flight the bound is 3 ``apb_pclk`` + 9 ``clk`` cycles.
+  cycles after the rise (61 ns at the nominal clocks), and 6 ``apb_pclk`` + 2 ``clk`` in release 1.3. The worst case
+  is a configuration transfer in flight when a reset of the minimum length begins. Without a transfer in flight the
+  bound is 3 ``apb_pclk`` + 9 ``clk`` cycles, and 3 ``apb_pclk`` + 10 ``clk`` in release 1.3.
 
 APB reset alone
 ---------------

@@ -2092,8 +2092,10 @@ rounded down, so the grade is timed slightly harsher than 1.2 GHz) at SS, 0.63 V
 10 ps hold uncertainty, and hold at FF. A faster SoC of the same family takes it in the slot drawn for release 1.2, so
 its abstract is release 1.2's: the outline (156.276 x 112.860 um), pin positions, macro places, keep-out and M9
 straps. Function, ID value, ports, modes, the APB and shift clocks (100 MHz), the port budgets in absolute time
-(report 400 ps, precoder 500 ps, APB 5 ns), the 12 lanes, the SRAMs and the chain count are release 1.2's. The level,
-top module and GDS and LEF cell keep the name ``cjt_reconstructor``.
+(report 400 ps, precoder 500 ps, APB 5 ns), the 12 lanes, the SRAMs and the chain count are release 1.2's. At the
+ports only the core reset's timing differs from release 1.2: the internal reset begins and ends one ``clk`` edge later
+(Interface description, section Resets). The level, top module and GDS and LEF cell keep the name
+``cjt_reconstructor``.
 
 Sources and build
 -----------------
